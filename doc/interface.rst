@@ -1,0 +1,563 @@
+waterfall-bsid interface
+========================
+
+This document specifies what is seen at the ports and in the registers of
+``waterfall_bsid``. The testbench and the reference model are written from it.
+The plan, the pipeline and the floorplan are in the specification.
+
+The block takes a parsed header whose destination is one of our binding SIDs,
+fetches the SR policy that the binding SID names, follows chained binding SIDs
+up to a depth of three, joins the fetched segment lists and the header's residual
+list into one compressed-SID list, and sends the rewrite engine a 1,024-bit
+insert descriptor. Every accepted header gets exactly one descriptor, in
+acceptance order, either forwarded or marked dropped with a reason.
+
+Ports
+-----
+
+All ports are synchronous to ``core_clk`` except where stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - datapath clock, 1.45 GHz
+   * - ``axi_clk``
+     - in
+     - 1
+     - control port clock, ``core_clk`` divided by two, rising edges aligned with
+       every other ``core_clk`` rising edge
+   * - ``scan_clk``
+     - in
+     - 1
+     - scan shift clock, 200 MHz, used only when ``scan_mode`` is 1
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core domain reset, active low, asynchronous at the pin
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - control port reset, active low, asynchronous at the pin
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1, 1
+     - intake handshake; a header is accepted in a cycle where both are high
+   * - ``in_header``
+     - in
+     - 768
+     - header, see `Header format`_
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - descriptor handshake; a descriptor is taken in a cycle where both are
+       high. ``out_desc`` is stable while ``out_valid`` is high and
+       ``out_ready`` is low.
+   * - ``out_desc``
+     - out
+     - 1024
+     - insert descriptor, see `Descriptor format`_
+   * - ``s_axi_*``
+     - 
+     - 
+     - AXI4-Lite slave, 32-bit data, 16-bit byte address, on ``axi_clk``
+       (AW, W, B, AR and R channels; no PROT signals)
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains, used only when ``scan_mode`` is 1
+
+``in_ready`` does not depend combinationally on ``in_valid``, and ``out_valid``
+does not depend on ``out_ready``. The upstream may raise ``in_valid`` and drop
+it again without a transfer.
+
+C-SID lists
+-----------
+
+A *container* is one 128-bit IPv6 address. We number its 16-bit *units* 0 to 7
+from the most significant end, so unit 0 is bits 127:112, the first four hex
+digits of the address as it is written.
+
+A list has a *flavor* and a *locator block length* ``B`` in units (1, 2 or 3,
+that is 16, 32 or 48 bits). Every container of a list starts with the same
+locator block in units 0 to ``B-1``. The C-SIDs follow the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flavor
+     - code
+     - C-SID size ``S``
+     - units per container after the block, ``P``
+   * - NEXT-C-SID
+     - 0
+     - 1 unit (16 bits)
+     - ``8 - B``
+   * - REPLACE-C-SID
+     - 1
+     - 2 units (32 bits)
+     - ``8 - B`` rounded down to an even number
+
+With B = 2 a NEXT-C-SID container holds six C-SIDs and a REPLACE-C-SID container
+three. A list of ``n`` C-SIDs holds ``L = n * S`` units. Unit ``i`` of the list
+(counting from 0 over the C-SIDs only) stands in container ``i / P`` at unit
+``B + i % P``. Units that follow the last C-SID are zero. Unit 7 of a
+REPLACE-C-SID container with an odd ``8 - B`` is always zero.
+
+The block compares two lists by flavor, by ``B`` and by the block value (units
+0 to ``B-1`` of container 0). Lists that differ in any of the three cannot be
+joined.
+
+Binding SIDs
+------------
+
+A C-SID is a *local binding SID* when its value, taken as a 32-bit number (a
+16-bit C-SID with sixteen zeros above it), has bits 31:10 equal to the
+``BSID_PREFIX`` register. Its bits 9:0 are the *policy index*: bits 9:8 are the
+bank and bits 7:0 the row. A REPLACE-C-SID binding SID is one 32-bit C-SID, not
+two units.
+
+The header's own binding SID (field ``bsid``) must be local, or the header drops
+with reason ``NOT_LOCAL``.
+
+Header format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``in_header``
+     - field
+     - meaning
+   * - 511:0
+     - ``residual``
+     - residual containers 0 to 3; container ``k`` is bits ``128k+127 : 128k``
+   * - 543:512
+     - ``bsid``
+     - the binding SID that this header was steered by (a NEXT-C-SID binding SID
+       in bits 15:0 with bits 31:16 zero, or a REPLACE-C-SID one)
+   * - 548:544
+     - ``res_count``
+     - number of C-SIDs in the residual list, 0 to 28
+   * - 549
+     - ``res_flavor``
+     - flavor of the residual list
+   * - 551:550
+     - ``res_block_len``
+     - ``B`` of the residual list, 1 to 3
+   * - 559:552
+     - ``inner_nh``
+     - Next Header value of the inner packet (41 for IPv6, 4 for IPv4)
+   * - 575:560
+     - ``inner_len``
+     - length in bytes of the inner packet, its own header included
+   * - 583:576
+     - ``traffic_class``
+     - copied to the outer header
+   * - 603:584
+     - ``flow_label``
+     - copied to the outer header
+   * - 611:604
+     - ``hop_limit``
+     - copied to the outer header
+   * - 643:612
+     - ``tag``
+     - opaque packet handle, returned in the descriptor
+   * - 767:644
+     - reserved
+     - ignored
+
+A ``res_count`` over the residual list's capacity (``4 * P / S``) or a
+``res_block_len`` of 0 drops the header with reason ``BAD_HEADER``.
+
+Policies
+--------
+
+A policy is one row of one bank: four 128-bit list containers and one 64-bit
+descriptor word. The policy index selects the bank (bits 9:8) and the row (bits
+7:0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the policy descriptor word
+     - field
+     - meaning
+   * - 2:0
+     - ``containers``
+     - number of containers written, 0 to 4; 0 means that the row holds no
+       policy
+   * - 7:3
+     - ``count``
+     - number of C-SIDs in the list, 1 to 28
+   * - 8
+     - ``flavor``
+     - flavor of the list
+   * - 10:9
+     - ``block_len``
+     - ``B`` of the list, 1 to 3
+   * - 14:11
+     - ``sa_index``
+     - source-address table entry for the outer source address
+   * - 63:15
+     - reserved
+     - written as zero, ignored
+
+Only ``containers`` being zero or not matters to the datapath. ``count``,
+``flavor`` and ``block_len`` describe the list. Software writes ``containers`` as
+``ceil(count * S / P)``. A ``count`` over the list's capacity or a ``block_len``
+of 0 drops the header with reason ``BAD_POLICY``.
+
+Chains
+------
+
+Only the last C-SID of a fetched list is examined. If it is a local binding SID,
+the list *chains*: that C-SID is removed from the list and the policy that it
+names is fetched next. A local binding SID anywhere else in a list is carried as
+an ordinary C-SID. Software must therefore write a chained binding SID as the
+last C-SID of its list. Likewise, a local binding SID in the residual list is
+never followed.
+
+The header's binding SID names policy 1. A walk fetches at most three policies.
+If list 3 chains, the header drops with ``DEPTH``. If a chained binding SID names
+a policy already fetched by this walk (a self-loop included), the header drops
+with ``LOOP``, and ``LOOP`` is reported in place of ``DEPTH`` when both apply.
+
+Joining
+-------
+
+The joined list is list 1, then list 2 and list 3 where the walk fetched them,
+each without its chained binding SID, then the residual list. All lists must
+share list 1's flavor, ``B`` and block value, or the header drops with
+``MISMATCH``. The residual list is compared even when it holds no C-SID.
+
+The joined list is packed into containers with list 1's flavor, ``B`` and block:
+unit ``i`` of the joined list goes to container ``i / P``, unit ``B + i % P``,
+and units 0 to ``B-1`` of every container hold the block. The number of
+containers is ``C = max(1, ceil(U / P))`` where ``U`` is the number of units of
+the joined list. ``C`` over 4 drops the header with ``OVERFLOW``.
+
+Example, NEXT-C-SID with a 32-bit block fcbb:bb00 (B = 2, P = 6), local binding
+SIDs 0x0b00 to 0x0bff with ``BSID_PREFIX`` = 2 (0x0b00 has bits 15:10 = 000010):
+
+- Policy 1 (index 0x302) holds ``0003 0b05``. Its last C-SID 0b05 is local, so the
+  list chains to policy 0x305 and becomes ``0003``.
+- Policy 2 (index 0x305) holds ``0005 0007 0009 000b 000d 000f 0011`` in two
+  containers: ``fcbb:bb00:0005:0007:0009:000b:000d:000f`` and
+  ``fcbb:bb00:0011::``. Its last C-SID is not local.
+- The residual list holds ``0020 0021``.
+- The joined list is ``0003 0005 0007 0009 000b 000d 000f 0011 0020 0021``, ten
+  units, so ``C = 2``: ``fcbb:bb00:0003:0005:0007:0009:000b:000d`` and
+  ``fcbb:bb00:000f:0011:0020:0021::``. The stitch of policy 2 crosses the
+  container boundary after 000d, and the block is put back at the head of the
+  second container.
+
+With REPLACE-C-SID and the same block, each C-SID is 32 bits and a container holds
+three: ``fcbb:bb00:0001:0002:0001:0003:0001:0004`` holds 0001:0002, 0001:0003 and
+0001:0004.
+
+Drop reasons
+------------
+
+Checks run in list order, and the first that fails gives the reason. For each
+fetched list the order is: ``NO_POLICY``, ``BAD_POLICY``, ``MISMATCH``,
+``OVERFLOW`` (with the list's units counted without its chained binding SID),
+then ``LOOP`` and ``DEPTH``. ``NOT_LOCAL`` and ``BAD_HEADER`` come before
+everything else, ``BAD_HEADER`` first. The residual list is checked last for
+``MISMATCH`` and then ``OVERFLOW``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+   * - 0
+     - ``NONE``
+     - forwarded
+   * - 1
+     - ``BAD_HEADER``
+     - ``res_block_len`` is 0, or ``res_count`` is over the residual list's
+       capacity
+   * - 2
+     - ``NOT_LOCAL``
+     - the header's ``bsid`` is not a local binding SID
+   * - 3
+     - ``NO_POLICY``
+     - a fetched row has ``containers`` = 0 (never written since the last core
+       reset, or written empty)
+   * - 4
+     - ``BAD_POLICY``
+     - a fetched row has ``block_len`` = 0 or a ``count`` of 0 or over its
+       capacity
+   * - 5
+     - ``MISMATCH``
+     - a list's flavor, ``B`` or block differs from list 1's
+   * - 6
+     - ``OVERFLOW``
+     - the joined list needs more than four containers
+   * - 7
+     - ``LOOP``
+     - a chained binding SID names a policy that this walk already fetched
+   * - 8
+     - ``DEPTH``
+     - list 3 chains
+
+Descriptor format
+-----------------
+
+The descriptor holds the outer IPv6 header and the reduced SRH as fields, not in
+wire order. The rewrite engine serializes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``out_desc``
+     - field
+     - value when forwarded
+   * - 127:0
+     - ``outer_da``
+     - container 0 of the joined list
+   * - 255:128
+     - ``outer_sa``
+     - source-address table entry ``sa_index`` of policy 1
+   * - 639:256
+     - ``srh_list``
+     - SRH segment list entries 0 to 2, entry ``j`` in bits ``256+128j+127 :
+       256+128j``; entry ``j`` is container ``C-1-j`` for ``j < C-1``, and zero
+       above
+   * - 647:640
+     - ``srh_next_header``
+     - ``inner_nh``
+   * - 655:648
+     - ``srh_hdr_ext_len``
+     - ``2 * (C-1)``
+   * - 663:656
+     - ``srh_routing_type``
+     - 4
+   * - 671:664
+     - ``srh_segments_left``
+     - ``C-1``
+   * - 679:672
+     - ``srh_last_entry``
+     - ``C-2``
+   * - 695:680
+     - ``outer_payload_len``
+     - ``inner_len + 8 + 16 * (C-1)`` with an SRH, ``inner_len`` without
+   * - 703:696
+     - ``outer_next_header``
+     - 43 with an SRH, ``inner_nh`` without
+   * - 711:704
+     - ``outer_traffic_class``
+     - ``traffic_class``
+   * - 731:712
+     - ``outer_flow_label``
+     - ``flow_label``
+   * - 739:732
+     - ``outer_hop_limit``
+     - ``hop_limit``
+   * - 742:740
+     - ``containers``
+     - ``C``, 1 to 4
+   * - 743
+     - ``srh_present``
+     - 1 when ``C`` > 1
+   * - 744
+     - ``dropped``
+     - 0
+   * - 748:745
+     - ``reason``
+     - 0
+   * - 780:749
+     - ``tag``
+     - the header's ``tag``
+   * - 796:781
+     - ``sequence``
+     - acceptance number of the header modulo 65,536, counted from 0 after a core
+       reset
+   * - 1023:797
+     - reserved
+     - zero
+
+A result of one container gets no SRH: ``srh_present`` is 0, and the SRH fields
+and ``srh_list`` are zero. The SRH flags and tag are zero and not carried.
+
+A dropped header's descriptor has ``dropped`` = 1, its ``reason``, ``tag`` and
+``sequence``, and every other field zero.
+
+Example: ``C = 3`` gives ``outer_da`` = container 0, ``srh_list`` entry 0 =
+container 2, entry 1 = container 1, entry 2 = 0, Segments Left 2, Last Entry 1,
+Hdr Ext Len 4, and an outer payload length of ``inner_len + 40``.
+
+Ordering and throughput
+-----------------------
+
+Descriptors leave in acceptance order, whatever the chain depths. With
+``out_ready`` held high and every policy read in a bank that no other read needs
+in that cycle, the block takes one header per cycle when ``LANES`` is 4 or more
+and ``LANES / 4`` headers per cycle below that.
+
+The latency from the cycle in which a header is accepted to the first cycle in
+which its descriptor is on ``out_desc`` with ``out_valid`` high is 14, 18 and 19
+cycles at chain depths one, two and three, for a header alone in a block that is
+out of its post-reset clear. A header that drops before its first fetch
+(``BAD_HEADER``, ``NOT_LOCAL``) takes 14 cycles. Under load a header can take
+longer, and the testbench does not hold the block to a figure there.
+
+Control registers
+-----------------
+
+The control port is AXI4-Lite with 32-bit data. Every register is 32 bits at a
+word-aligned byte address. ``s_axi_wstrb`` must be all ones. A write with
+another strobe, or an access to an address not listed, completes with SLVERR
+and changes nothing; a read of such an address returns zero. Reads of write-only
+fields return zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x57460001
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - bit 0 ``clearing`` (the post-reset clear of the policy store is running),
+       bit 1 ``commit_busy``, bits 10:8 ``LANES``
+   * - 0x0008
+     - ``BSID_PREFIX``
+     - RW
+     - bits 21:0, reset 0
+   * - 0x0010
+     - ``POLICY_INDEX``
+     - RW
+     - bits 9:0, the policy that the next commit writes, reset 0
+   * - 0x0014
+     - ``POLICY_COMMIT``
+     - WO
+     - writing any value commits the staging register to ``POLICY_INDEX``
+   * - 0x0100 to 0x0144
+     - ``STAGE[0..17]``
+     - WO
+     - staging register, word ``w`` at 0x0100 + 4w: words 0 to 15 are list
+       containers 0 to 3, four words each, word ``4c`` holding bits 31:0 of
+       container ``c``; words 16 and 17 are the descriptor word, bits 31:0 then
+       63:32
+   * - 0x0200 to 0x02FC
+     - ``SOURCE[0..15]``
+     - RW
+     - source-address table, entry ``e`` at 0x0200 + 16e, four words, the first
+       holding bits 31:0, reset 0
+   * - 0x0400
+     - ``CNT_ACCEPTED``
+     - RO
+     - headers accepted
+   * - 0x0404
+     - ``CNT_FORWARDED``
+     - RO
+     - descriptors taken with ``dropped`` = 0
+   * - 0x0408
+     - ``CNT_DROPPED``
+     - RO
+     - descriptors taken with ``dropped`` = 1
+   * - 0x0420 + 4r
+     - ``CNT_REASON[r]``
+     - RO
+     - descriptors taken with reason ``r``, for ``r`` = 1 to 8
+
+Counters are 32 bits, wrap, count at ``core_clk`` and clear on a core reset. A
+descriptor counts when ``out_valid`` and ``out_ready`` are both high.
+
+Policy write and commit
+-----------------------
+
+Software writes the eighteen ``STAGE`` words, sets ``POLICY_INDEX`` and writes
+``POLICY_COMMIT``. The commit writes all five macros of the bank in one cycle, so
+a walk reads either the old policy or the new one, never a mix. The B response
+of the ``POLICY_COMMIT`` write is sent after the bank write is done. A header
+accepted after that B response is sent sees the new policy. For a header
+already in flight the order of its reads against the commit is free: each of its
+reads sees the old or the new row, and a chained walk can see the old policy 1
+and the new policy 2.
+
+A write to ``STAGE`` or ``POLICY_INDEX`` while a commit is in progress waits
+until the commit is done. Bank reads have priority over a commit, but a commit
+waits at most until the reads in flight to its bank are done, because no new
+first read to that bank is granted while it waits.
+
+Commits are held off during the post-reset clear. A commit written then
+completes after the clear.
+
+Resets
+------
+
+The block has two reset domains. Each reset pin reaches only a two-flop
+synchronizer on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+     - enters reset
+   * - ``core_rst_n``
+     - datapath, policy store, control registers, counters
+     - 8 ``core_clk`` cycles
+     - on the 8th ``core_clk`` rising edge after the pin falls
+   * - ``axi_rst_n``
+     - AXI4-Lite protocol logic
+     - 4 ``axi_clk`` cycles
+     - on the 2nd ``axi_clk`` rising edge after the pin falls
+
+Both clocks must run during a reset. The edges are counted from the first edge
+at which the synchronizer sees the pin low, so metastability can add one.
+
+A core reset is requested by the synchronizer's output, two ``core_clk`` edges
+after the pin falls. From that edge ``in_ready`` is low, and from the next
+``axi_clk`` edge every AXI ready is low. Six ``core_clk`` edges later, when the
+AXI readies have been low for at least one full ``axi_clk`` cycle, the core
+domain enters reset. The sequence runs to its end once requested, even if the
+pin rises again. The core leaves reset two ``core_clk`` edges after the pin
+rises and then clears every policy descriptor row (256 cycles). ``in_ready``
+stays low and commits are held off until the clear ends. Policies and counters
+do not survive a core reset.
+
+From the request until two ``axi_clk`` edges after the core leaves reset, the
+AXI slave accepts no new request. A request that it had accepted before
+completes with SLVERR, and a read returns zero. Such a write is lost, since
+the core reset clears every register anyway.
+
+An AXI reset alone leaves the datapath running and the registers as they are. A
+request that was in progress is abandoned without a response, and the slave
+accepts new requests two ``axi_clk`` edges after ``axi_rst_n`` rises.
+
+A header or a descriptor in flight when the core enters reset is lost. The
+upstream and the rewrite engine must reset with the block or discard their side
+of the transfer. ``out_valid`` is low from the cycle in which the core domain
+enters reset.
+
+Test modes
+----------
+
+With ``scan_mode`` = 1, ``scan_clk`` clocks every flop and macro through a
+clock multiplexer at each functional clock root, and the synchronized resets
+are held inactive. ``scan_en`` = 1 shifts the 16 chains, each from ``scan_in[i]``
+to ``scan_out[i]``, with lengths that differ by at most one. ASAP7's scan flops
+have only an inverted output, so a chain may invert: the chain map in the
+integration notes gives each chain's length and polarity.

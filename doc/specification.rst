@@ -1,0 +1,290 @@
+waterfall-bsid specification
+============================
+
+waterfall-bsid is the binding-SID stitching unit of the border router's ingress
+pipeline. It takes parsed SRv6 headers whose destination is one of our binding
+SIDs, looks up the SR policy that the binding SID names, follows chained binding
+SIDs up to a depth of three, joins the fetched lists and the header's residual
+list into one compressed-SID list, and gives the rewrite engine a 1,024-bit
+insert descriptor for End.B6.Encaps.Red. The chip has eight copies, one per
+ingress pipeline. The block is closed flat, as one level, on ASAP7 with M8 and
+M9 removed, at 1.45 GHz.
+
+What is seen at the ports and registers, the list formats and the drop reasons
+are in the interface document. This document gives the design behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - macros
+     - job
+   * - intake
+     - ``intake``
+     -
+     - input register with a skid buffer, header split, residual slot and
+       sequence number
+   * - residual buffer
+     - ``residual_buffer``
+     - 8 x fakeregfile_128x64
+     - 128 slots of 512 bits, written at intake, read once per header
+   * - policy fetch
+     - ``policy_fetch``
+     -
+     - binding SID decode, pending queue, walk table, bank and lane arbitration,
+       chain detection, post-reset clear
+   * - policy store
+     - ``policy_bank`` x 4
+     - per bank 4 x fakeram_256x128 and 1 x fakeram_256x64
+     - one read or one write a cycle, read register beside the macros
+   * - staging
+     - ``policy_stage`` x 2
+     -
+     - 576-bit staging register beside each macro block
+   * - stitch lanes
+     - ``stitch_lane`` x ``LANES``
+     -
+     - five header contexts, block strip, alignment and merge in C-SID unit
+       space
+   * - SRH builder
+     - ``srh_builder``
+     -
+     - in-order retirement, container packing, SRH fields, descriptor register
+   * - control port
+     - ``axi_slave``, ``control_regs``
+     -
+     - AXI4-Lite on ``axi_clk``, registers and counters on ``core_clk``
+
+``LANES`` (2 to 5, set to 4) and ``CONTEXTS`` (5) are parameters of the package
+that the RTL and the testbench share. Memories, clock gates, clock multiplexers
+and synchronizers sit behind the wrappers ``sram_1rw_256x128``,
+``sram_1rw_256x64``, ``sram_1r1w_128x64``, ``clock_gate``, ``clock_mux`` and
+``reset_sync``.
+
+Pipeline
+--------
+
+Edge n is the nth rising edge of ``core_clk`` after the cycle in which the header
+was accepted (edge 0 ends that cycle). A header alone in the block, at chain
+depth three, goes through these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - header in the intake register
+   * - 1
+     - binding SID decoded, policy index, bank and early drop reason in the
+       pending queue; residual slot written
+   * - 2
+     - read 1 granted, address registered at the bank, lane context started
+   * - 3
+     - read 1, the bank's macros sample the address
+   * - 4
+     - list 1 and its descriptor in the bank read register
+   * - 5
+     - list 1 aligned in the lane; chain detected and the next index registered
+   * - 6
+     - list 1 merged into the context; read 2 granted
+   * - 7
+     - read 2
+   * - 10
+     - read 3 granted
+   * - 11
+     - read 3; residual read granted
+   * - 12
+     - list 3 in the bank read register; residual read
+   * - 13
+     - list 3 aligned; residual in the residual read register
+   * - 14
+     - list 3 merged; residual aligned
+   * - 15
+     - residual merged, context complete
+   * - 16
+     - context on the retire bus, captured by the builder
+   * - 17
+     - containers packed
+   * - 18
+     - descriptor register; ``out_valid`` is high in the cycle after
+
+That is 19 cycles, which is the specification's limit, with no spare. The fetch
+loop is four cycles (grant at edge 2, 6 and 10). At depth one and two the
+residual read is granted in the walk's next four-cycle slot after the last list,
+so those headers take 14 and 18 cycles. At depth three the residual read is
+granted one cycle after read 3, before the chain detector has seen list 3: a
+list 3 that chains drops the header anyway (``DEPTH`` or ``LOOP``), so that read
+is never wasted on a header that needs a fourth list. The testbench measures
+``depth3_latency_cycles`` and ``chain_step_cycles`` on an idle block.
+
+Walks and arbitration
+---------------------
+
+Every header gets a *walk*: zero to three list steps and one final step. A list
+step reads one policy row. The final step reads the header's residual slot and
+closes the lane context, carrying an early drop reason where there is one. A
+header that drops at intake (``BAD_HEADER``, ``NOT_LOCAL``) has only the final
+step, four cycles after its start. A walk that stops on ``NO_POLICY``,
+``BAD_POLICY``, ``LOOP`` or ``DEPTH`` goes to its final step in its next slot.
+
+Every step that is granted in cycle t reaches its lane's alignment stage at
+t + 3, whichever source it reads, so the crossbar slot of a step is its grant
+cycle. The arbiter grants, in each cycle:
+
+- at most one read or one write per bank;
+- at most one residual read;
+- at most one step per lane.
+
+When it grants a step it reserves the same lane's slot four cycles later for the
+walk's next step, so that chained reads keep their four-cycle loop. A walk's
+step uses its reserved slot and can only slip when it loses its bank to an older
+walk, in which case it takes the next free slot of its lane.
+
+Priorities, from the highest:
+
+1. Steps of walks already started, oldest header first. A walk competes for its
+   bank (list steps) or for the residual port (final steps).
+2. The first step of the header at the head of the pending queue. First steps
+   are granted strictly in acceptance order, at most one a cycle, so no younger
+   header can hold a context that an older one waits for. It needs a lane whose
+   slot is free now and four cycles ahead and that has a free context. The
+   arbiter keeps to the lane that it used last while that lane can take the
+   header, and otherwise takes the next lane in turn.
+3. A policy commit, in a cycle in which no read is granted to its bank. While a
+   commit waits, no first step is granted to its bank.
+
+A context is taken when its walk starts and freed when the builder retires it.
+Retirement is in acceptance order, so the builder keeps a queue of the (lane,
+context) pairs in start order, which is acceptance order.
+
+Occupancy at full rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+At one header a cycle and depth three, every lane's crossbar is busy in every
+cycle: four source lists a header, a header every four cycles a lane. The
+residual read of one header then cannot take the slot one cycle after its read
+3, because another header of the same lane holds it, so it takes the reserved
+slot four cycles later. A context is then held from its start at t to retirement
+at t + 17, and a lane needs five contexts to start a header every four cycles.
+
+We checked this with a cycle model of the arbitration rules above (one header a
+cycle offered, a pending queue of four, retirement one a cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - contexts a lane
+     - headers a cycle
+   * - 4
+     - 4
+     - 0.889
+   * - 4
+     - 5
+     - 1.000
+   * - 3
+     - 6
+     - 0.750
+
+The plan had four contexts a lane. Five is the smallest number that meets the
+throughput, so the design has five. The sustained testbench run measures the
+figure on the RTL.
+
+Stitch lanes
+------------
+
+A lane works in C-SID unit space: a context holds the joined list as up to 32
+16-bit units with no block, and its fill count. A step's list goes through two
+stages.
+
+Alignment
+  The lane selects the source (one of the four bank read registers or the
+  residual read register), drops units 0 to ``B-1`` of each container and the
+  unused unit of a REPLACE-C-SID container, so that the list's C-SIDs are
+  consecutive, and shifts the list to the context's fill. The fill includes the
+  list of the same context that is in the merge stage in the same cycle, which
+  happens when the residual follows read 3 by one cycle.
+
+Merge
+  The lane clears the units beyond the list's length (and the chained binding
+  SID, which the fetch unit reports in this cycle), ORs the rest into the
+  context, adds the length to the fill, and runs the checks of the interface
+  document in their order. The first reason sticks. On list 1 it keeps the
+  flavor, ``B``, block and source-address index.
+
+A list of 28 units shifted to a fill of 28 reaches past unit 31; the lost units
+only belong to a header that drops with ``OVERFLOW``.
+
+SRH builder
+-----------
+
+The builder takes the oldest context once it is complete, over one retire bus
+shared by the lanes, and puts the block back at the head of each container (the
+container count is ``max(1, ceil(fill / P))``). It then fills in the SRH fields
+and the outer header and registers the descriptor. A dropped header's
+descriptor is cleared but for its drop flag, reason, tag and sequence.
+
+Control port
+------------
+
+``axi_slave`` runs the AXI4-Lite protocol on ``axi_clk``. Each request goes to
+``control_regs`` on ``core_clk`` over a level handshake: the slave raises a
+request with address and data and holds them until the acknowledge comes back,
+and each level is held for at least two core cycles. ``axi_clk`` is divided from
+``core_clk`` and phase aligned, so the crossing is timed as a synchronous path.
+
+Policy writes go over a 32-bit bus from ``control_regs`` into both staging
+registers, one beside each macro block. A commit writes the five macros of the
+target bank from its block's staging register in one cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - ``core_clk``
+     - 689.66 ps
+     - port
+     - datapath, policy store, residual buffer, control registers, counters
+   * - ``axi_clk``
+     - 1379.32 ps
+     - port, divided by two from ``core_clk``, phase aligned
+     - AXI4-Lite protocol logic
+   * - ``scan_clk``
+     - 5 ns
+     - port
+     - every flop and macro in scan mode
+
+``axi_clk`` comes from the chip's clock divider, so it reaches its pin somewhat
+after ``core_clk``, and the two trees share no cell. The constraints declare the
+window of that arrival as source latency, the flow balances the two trees' mean
+arrivals after the clock tree is built, and the crossing paths are closed against
+the window with the full derates of both trees.
+
+Each reset pin reaches only a two-flop synchronizer (``reset_sync``) on its own
+clock. Every other flop resets synchronously, because ASAP7's scan flops have no
+asynchronous reset. The AXI domain enters and leaves reset on its synchronizer's
+output. A core reset is a sequence, because the AXI readies are registered on
+``axi_clk`` and cannot fall in the same core cycle as the reset: the
+synchronizer's output first makes the slave drop its readies, and six core cycles
+later the core domain enters reset. The interface document gives the edges and
+the minimum lengths. The minimum core reset of eight cycles covers the
+synchronizer (two) and the wait (six). The AXI reset's four ``axi_clk`` cycles
+cover its synchronizer (two) and the core side of an abandoned handshake, which
+drops its acknowledge within two ``axi_clk`` cycles of the request falling.
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, ``scan_clk`` is the only
+clock, the clock gates are transparent through their test enable and the
+synchronized resets are held inactive. In ``func`` both are 0. Full scan in 16
+chains is inserted after the floorplan and stitched by location after global
+placement. The reset synchronizers stay out of the chains.
