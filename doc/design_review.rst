@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it and who worked concrete cases through it. A second review of the plan added
+cases R2-1 to R2-4, and our own occupancy model added DR-12. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or run
+that covers it. Test names are the testbench's runs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Depth-three stream, four lanes, reads in distinct banks. Three contexts a
+       lane give 3/14 of a header a cycle a lane, 0.86 for the block.
+     - serious
+     - More contexts a lane (five, see DR-12). The arbiter reserves each
+       walk's next crossbar slot when it grants a step. The specification gives
+       the arbitration order and the occupancy.
+     - ``workload`` (FIGURE headers_per_cycle, goal throughput_ratio);
+       ``order`` (mixed depths, in-order retirement)
+   * - DR-2
+     - A depth-two header and a depth-one header four cycles later in one lane:
+       a slipped list 1 meets the first header's residual in one crossbar cycle.
+     - minor
+     - Every source list, fetched or residual, is a step of its walk and takes
+       its lane's slot at its grant, with the same latency to the crossbar.
+     - the lane's assertion that at most one list enters a cycle, run by
+       ``order`` and ``random``
+   * - DR-3
+     - NEXT-C-SID with a 32-bit block: placing a chained list at a fill offset
+       in container space copies a block into the middle of the list and
+       leaves the next container without one.
+     - serious
+     - Lanes work in C-SID unit space; the block is stripped on load and put
+       back at the head of each output container. Lists that differ in flavor
+       or block drop with ``MISMATCH``. The interface gives the packing rule and
+       a worked example.
+     - ``stitch`` (boundary-crossing stitches in both flavors and each block
+       length); ``drops`` (each kind of mismatch)
+   * - DR-4
+     - Five C-SIDs in one container: an empty reduced SRH with Last Entry -1.
+     - minor
+     - A one-container result has no SRH (``srh_present`` = 0) and the outer
+       Next Header names the inner packet.
+     - ``stitch`` (one-container results)
+   * - DR-5
+     - All 20 policy macros in one row: every cut between two lanes carries
+       3,300 to 3,900 bits against about 4,300 tracks.
+     - serious
+     - Two macro blocks facing a middle region with the lanes; one retire bus;
+       policy write data on a 32-bit bus into a staging register beside each
+       block. The specification derives each cut.
+     - the first placement's global-route congestion against the cut table,
+       in its run record
+   * - DR-6
+     - A 5 um channel between back-to-back macro pairs faces 534 pins against
+       about 300 tracks; descriptor columns cannot sit beside all four banks.
+     - serious
+     - Channels of about 10 um where two pin faces meet, with soft blockages
+       that leave room for hold buffers; descriptor macros in the middle.
+     - global routing overflow at the channel mouths, in a run record; the
+       floorplan check (orientation, channel width)
+   * - DR-7
+     - ``core_rst_n`` falls during an intake handshake; a synchronously reset
+       ready lets the parser count a transfer that the block then loses, and the
+       AXI slave could accept a write while the core is in reset.
+     - serious
+     - Each pin reaches only its synchronizer; every ready is low from the
+       reset request on; the AXI slave holds its readies low while the core is
+       in reset and answers SLVERR only to requests accepted before.
+     - ``reset_core``, ``reset_axi``, ``reset_both``
+   * - DR-8
+     - A header for an unwritten row arrives right after reset; the descriptor
+       macro returns unknown contents.
+     - serious
+     - After each core reset the fetch unit clears every descriptor row, with
+       ``in_ready`` low and commits held off. Policies do not survive a core
+       reset.
+     - ``drops`` and ``reset_core`` (``NO_POLICY`` on an unwritten row right
+       after the clear); gate-level simulation from random memory contents; the
+       four-state check that no control output is unknown after reset
+   * - DR-9
+     - ``axi_clk`` reaches its pin after ``core_clk``; the divider's delay and
+       the derates of two unshared trees exceed a 20 ps allowance, so crossing
+       paths can fail hold at integration.
+     - serious
+     - The constraints declare an arrival window for ``axi_clk``; the flow
+       balances the mean arrivals; the crossing is closed against the window
+       with full derates; the integration notes state the window.
+     - sign-off timing in ``func`` at the slow and fast corners, and a run
+       record of the crossing paths
+   * - DR-10
+     - The locked ``cells`` of 164,000 would pass 246,000 synthesized cells.
+     - serious, not changed
+     - None. ``cells`` bounds synthesized cells at twice the estimate; the
+       target of about 82,000 cells as placed is the project's own count.
+     - the placed cell count in the README's target table
+   * - DR-11
+     - The estimate counts synthesized cells; repair buffers, the clock tree and
+       hold buffers add 12,000 to 15,000 as placed.
+     - serious
+     - ``LANES`` is chosen from the placed count, with the allowance for the
+       tree and hold stated.
+     - cell counts at the first synthesis and placement, in run records
+   * - DR-12
+     - Full rate at depth three: the residual read of a header cannot follow
+       its read 3 by one cycle, because another header of the lane holds that
+       slot, so a context is held 17 cycles and four contexts give 0.889 of a
+       header a cycle in the occupancy model.
+     - serious
+     - Five contexts a lane; the arbiter keeps to one lane while it can take
+       headers.
+     - ``workload``
+   * - R2-1
+     - In-order retirement deadlocks when younger headers, granted first reads
+       in bank 1 while the oldest waits for bank 0, take every context.
+     - serious
+     - First steps are granted strictly in acceptance order, so no header holds
+       a context before every older one has its own.
+     - ``order`` (the bank-0 pattern)
+   * - R2-2
+     - The plan does not say where a chained binding SID may sit or that it is
+       removed; appending whole lists visits the chained policy twice.
+     - serious
+     - Only the last C-SID of a list is examined, and a chained binding SID is
+       removed from the joined list. Elsewhere a local binding SID is an
+       ordinary C-SID. Detector, lane and model agree on this.
+     - ``stitch``
+   * - R2-3
+     - The core enters reset between two ``axi_clk`` edges while a registered
+       AXI ready is still high, so a request is accepted with the core in reset.
+     - serious
+     - The reset request first drops the AXI readies, and the core enters reset
+       six core cycles later, once they have been low a full ``axi_clk``
+       cycle. The wait is part of the minimum reset length.
+     - ``reset_core`` (a request in every phase of the reset sequence)
+   * - R2-4
+     - Scan capture (``scan_mode`` = 1, ``scan_en`` = 0) with ``scan_clk`` on
+       both trees removes the ``axi_clk`` source offset, so a short axi-to-core
+       path can fail hold although ``func`` and ``shift`` are clean.
+     - serious
+     - A capture-mode timing run at the slow and fast corners, with hold closed
+       on the crossings in that mode too.
+     - not built yet: the capture-mode run joins the flow with the clock tree
