@@ -5,6 +5,7 @@ include tools/tools.mk
 DESIGN := waterfall_bsid
 BUILD := build
 THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
@@ -105,15 +106,16 @@ check: $(PLACE_STAMP)
 
 # The bad case must fail, and for the reasons it was made with.
 check-bad: $(KIT_STAMP)
+	@mkdir -p $(BUILD)/place
 	@if $(LAYOUT_CHECK) --floorplan tests/cases/bad_layout.def --placed tests/cases/bad_layout.def \
-	    > $(BUILD)/check_bad.log 2>&1; then \
-	    cat $(BUILD)/check_bad.log; echo "check-bad: the bad layout passed"; exit 1; fi
+	    > $(BUILD)/place/check_bad.log 2>&1; then \
+	    cat $(BUILD)/place/check_bad.log; echo "check-bad: the bad layout passed"; exit 1; fi
 	@for reason in utilization keepout orientation side layer chains; do \
-	    grep -q "FAIL $$reason" $(BUILD)/check_bad.log || \
-	    { cat $(BUILD)/check_bad.log; echo "check-bad: no '$$reason' failure"; exit 1; }; done
+	    grep -q "FAIL $$reason" $(BUILD)/place/check_bad.log || \
+	    { cat $(BUILD)/place/check_bad.log; echo "check-bad: no '$$reason' failure"; exit 1; }; done
 	@echo "check-bad: failed as expected"
 
 ci: check check-bad
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/check_bad.log
+	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place

@@ -7,6 +7,7 @@ read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] { read_lef $lef }
 foreach lib [concat $kit(libs_slow) $kit(macro_libs)] { read_liberty $lib }
 read_db $build/place/scan_swap.odb
+# scan_en stays free here, so that repair sees the shift paths and buffers scan_en.
 set ::flow_scan_timing 1
 read_sdc $func_sdc
 source $kit(rc)

@@ -4,6 +4,8 @@
 # is ordered in bands that snake across the core, the groups are joined end to end, and the whole
 # run is cut into chains whose lengths differ by at most one. Where a chain passes from one clock
 # tree to the other, a lockup latch on the launching flop's clock holds the data for half a cycle.
+# Both ends of every chain pass an AND with scan_mode, so that the scan ports stay quiet, and need no
+# budget, in functional mode.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -54,7 +56,20 @@ foreach inst [$block getInsts] {
 set flop_count 0
 dict for {root flops} $groups { incr flop_count [llength $flops] }
 set lockup_master [[ord::get_db] findMaster $scan(lockup_latch)]
-if {$lockup_master eq "NULL"} { error "no lockup latch master $scan(lockup_latch)" }
+set gate_master [[ord::get_db] findMaster $scan(port_gate)]
+if {$lockup_master eq "NULL" || $gate_master eq "NULL"} { error "no master $scan(lockup_latch) or $scan(port_gate)" }
+set mode_net [[$block findBTerm $scan(mode_port)] getNet]
+if {$mode_net eq "NULL"} { error "$scan(mode_port) has no net" }
+
+proc port_gate {name from} {
+    global block gate_master mode_net
+    set gate [odb::dbInst_create $block $gate_master $name]
+    [$gate findITerm A] connect $from
+    [$gate findITerm B] connect $mode_net
+    set net [odb::dbNet_create $block "${name}_y"]
+    [$gate findITerm Y] connect $net
+    return [list $gate $net]
+}
 if {$flop_count < $scan(chains)} { error "only $flop_count scan flops for $scan(chains) chains" }
 
 # Order and cut
@@ -105,6 +120,9 @@ foreach chain $chains {
         set net [odb::dbNet_create $block "scan_in\[$index\]"]
         $scan_in connect $net
     }
+    lassign [port_gate "scan_in_gate_$index" $net] gate net
+    $gate setLocation {*}[[lindex $chain 0 0] getLocation]
+    $gate setPlacementStatus PLACED
     set previous ""
     set latches 0
     foreach entry $chain {
@@ -126,6 +144,10 @@ foreach chain $chains {
         set net [output_net $inst QN]
         set previous $entry
     }
+
+    lassign [port_gate "scan_out_gate_$index" $net] gate net
+    $gate setLocation {*}[[lindex $chain end 0] getLocation]
+    $gate setPlacementStatus PLACED
 
     # The RTL drives scan_out from a constant, either straight from a tie cell or through a port
     # buffer. The buffer is kept and moved to the chain's end.

@@ -42,7 +42,6 @@ set pins(clock_window) 10.0
 # Power grid
 
 set pdn(rail_width) 0.018
-set pdn(rail_pitch) 0.54
 set pdn(m5_width) 0.12
 set pdn(m5_spacing) 0.072
 set pdn(m5_pitch) 5.4
@@ -63,6 +62,11 @@ set pdn(feed_tile) 40.0
 
 set place(density) 0.70
 set place(seed) 1
+
+# Scan
+
 set scan(chains) 16
 set scan(reset_ports) {core_rst_n axi_rst_n}
 set scan(lockup_latch) DLLx1_ASAP7_75t_R
+set scan(port_gate) AND2x2_ASAP7_75t_R
+set scan(mode_port) scan_mode

@@ -288,6 +288,8 @@ def check_chains(layout):
                     queue.append(drivers[(inst, "Y")])
                 elif pin == "D" and masters.get(inst, "").startswith("DLL") and (inst, "Q") in drivers:
                     queue.append(drivers[(inst, "Q")])
+                elif pin == "A" and masters.get(inst, "").startswith("AND2") and (inst, "Y") in drivers:
+                    queue.append(drivers[(inst, "Y")])
         return found
 
     ends = {port_net[f"scan_out[{index}]"]: index for index in range(SCAN_CHAINS) if f"scan_out[{index}]" in port_net}
