@@ -20,7 +20,7 @@ that covers it. Test names are the testbench's runs (``+test=NAME``).
      - Depth-three stream, four lanes, reads in distinct banks. Three contexts a
        lane give 3/14 of a header a cycle a lane, 0.86 for the block.
      - serious
-     - More contexts a lane (five, see DR-12). The arbiter reserves each
+     - More contexts a lane (see DR-12). The arbiter reserves each
        walk's next crossbar slot when it grants a step. The specification gives
        the arbitration order and the occupancy.
      - ``workload`` (FIGURE headers_per_cycle, goal throughput_ratio);
@@ -108,15 +108,16 @@ that covers it. Test names are the testbench's runs (``+test=NAME``).
      - serious
      - ``LANES`` is chosen from the placed count, with the allowance for the
        tree and hold stated.
-     - cell counts at the first synthesis and placement, in run records
+     - the run record on sizing: 115,176, 103,624 and 85,594 cells placed at
+       four, three and two lanes; ``LANES`` is 2
    * - DR-12
      - Full rate at depth three: the residual read of a header cannot follow
        its read 3 by one cycle, because another header of the lane holds that
        slot, so a context is held 17 cycles and four contexts give 0.889 of a
        header a cycle in the occupancy model.
      - serious
-     - Five contexts a lane; the arbiter keeps to one lane while it can take
-       headers.
+     - Five contexts a lane at four lanes, six below; the arbiter keeps to one
+       lane while it can take headers.
      - ``workload``
    * - R2-1
      - In-order retirement deadlocks when younger headers, granted first reads

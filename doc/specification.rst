@@ -48,8 +48,8 @@ Units
    * - stitch lanes
      - ``stitch_lane`` x ``LANES``
      -
-     - five header contexts, block strip, alignment and merge in C-SID unit
-       space
+     - ``CONTEXTS`` header contexts, block strip, alignment and merge in C-SID
+       unit space
    * - SRH builder
      - ``srh_builder``
      -
@@ -59,8 +59,9 @@ Units
      -
      - AXI4-Lite on ``axi_clk``, registers and counters on ``core_clk``
 
-``LANES`` (2 to 5, set to 4) and ``CONTEXTS`` (5) are parameters of the package
-that the RTL and the testbench share. Memories, clock gates, clock multiplexers
+``LANES`` (2 to 5) and ``CONTEXTS`` are parameters of the package that the RTL
+and the testbench share. ``LANES`` is 2, chosen from the placed cell count (see
+Sizing), and ``CONTEXTS`` is 6 below four lanes and 5 from four lanes up. Memories, clock gates, clock multiplexers
 and synchronizers sit behind the wrappers ``sram_1rw_256x128``,
 ``sram_1rw_256x64``, ``sram_1r1w_128x64``, ``clock_gate``, ``clock_mux`` and
 ``reset_sync``.
@@ -165,12 +166,12 @@ context) pairs in start order, which is acceptance order.
 Occupancy at full rate
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At one header a cycle and depth three, every lane's crossbar is busy in every
-cycle: four source lists a header, a header every four cycles a lane. The
-residual read of one header then cannot take the slot one cycle after its read
-3, because another header of the same lane holds it, so it takes the reserved
-slot four cycles later. A context is then held from its start at t to retirement
-at t + 17, and a lane needs five contexts to start a header every four cycles.
+At full rate and depth three, every lane's crossbar is busy in every cycle: four
+source lists a header, a header every four cycles a lane. The residual read of
+one header then cannot take the slot one cycle after its read 3, because another
+header of the same lane holds it, so it takes the reserved slot four cycles
+later. A context is then held from its start at t to retirement at t + 17, which
+is more than four contexts cover.
 
 We checked this with a cycle model of the arbitration rules above (one header a
 cycle offered, a pending queue of four, retirement one a cycle):
@@ -181,19 +182,46 @@ cycle offered, a pending queue of four, retirement one a cycle):
    * - lanes
      - contexts a lane
      - headers a cycle
+     - needed
    * - 4
      - 4
      - 0.889
+     - 1.0
    * - 4
      - 5
      - 1.000
+     - 1.0
+   * - 3
+     - 5
+     - 0.683
+     - 0.75
    * - 3
      - 6
      - 0.750
+     - 0.75
+   * - 2
+     - 5
+     - 0.471
+     - 0.5
+   * - 2
+     - 6
+     - 0.500
+     - 0.5
 
-The plan had four contexts a lane. Five is the smallest number that meets the
-throughput, so the design has five. The sustained testbench run measures the
-figure on the RTL.
+The plan had four contexts a lane. Four lanes need five, and fewer lanes, which
+keep to one lane for four headers in a row, need six. The sustained testbench
+run measures the figure on the RTL.
+
+Sizing
+------
+
+The first synthesis gave 91,057 cells at four lanes, and placement added about
+18,000 more (the run record of the sizing gives the table). ASAP7's flops have
+only an inverted output, so each of the 20,000 to 27,000 registers comes with
+an inverter. Three lanes placed at 103,624 cells and two at 85,594, with timing
+still open; with the allowance of the plan for the clock tree and hold
+buffers, two lanes come nearest the planned 82,000 cells as placed. The block's
+throughput is then half a header a cycle.
 
 Stitch lanes
 ------------
