@@ -316,3 +316,113 @@ clock, the clock gates are transparent through their test enable and the
 synchronized resets are held inactive. In ``func`` both are 0. Full scan in 16
 chains is inserted after the floorplan and stitched by location after global
 placement. The reset synchronizers stay out of the chains.
+
+Floorplan
+---------
+
+The outline follows from synthesis: the instance area, macros included, at 62%
+utilization of the core, as a rectangle of aspect 2:1. At two lanes the
+synthesized netlist has 38,635 um2 of instances (27,530 of them macros), which
+gives a core of 352.89 x 176.58 um and a die of 357.21 x 180.90 um (run
+place-l2a). The floorplan script derives this on every run, so the figures
+move with the netlist until the outline is frozen.
+
+Data flows from west to east, and the heavy traffic is horizontal. Only M6
+crosses a macro horizontally, because the macros block M1 to M4 and M5 and M7
+are vertical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - contents
+   * - west strip
+     - ``in_`` pins, intake, the eight residual slices in two columns of four,
+       read pins toward the middle
+   * - west macro block
+     - banks 0 and 1, 60 um from the west core edge: each bank a back-to-back
+       pair of list columns two macros high (168 um), flush with the south
+       edge, the pairs 10 um apart
+   * - middle
+     - the four descriptor macros beside the blocks' inner faces (10 um
+       channel), lanes, fetch unit, control port, clock roots; AXI4-Lite and
+       scan pins above it on the north edge
+   * - east macro block
+     - banks 2 and 3, mirrored
+   * - east strip
+     - SRH builder, descriptor register, control registers, ``out_`` pins
+
+Cuts
+~~~~
+
+A vertical cut through a macro block has M6 over the macros and every layer in
+the 8.6 um strip above them. M6 has 2,759 tracks over the core height, of which
+the straps take 396 (14.4%), and about 2,200 are free over a 168 um column.
+The bits that must cross each cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - crossing
+     - bits
+     - share of free M6
+   * - west block
+     - residual list (512), bank 0 and the outer column of bank 1 toward the
+       middle (576 + 256), intake to fetch (about 130)
+     - about 1,470
+     - 67%
+   * - east block
+     - retire bus (about 700), outer column of bank 2 and bank 3 (256 + 576)
+     - about 1,530
+     - 70%
+   * - pair channels (10 um)
+     - 2 x 267 macro pins facing each other, about 200 vertical M5 and M7
+       tracks
+     - 534 pins
+     - reached from both ends of the channel
+
+The cut through the middle has the full core height on M2 to M7 and is light.
+These are upper bounds: a bank read register can sit on either side of its
+block, and the placer chooses. Global routing of the placed design confirms or
+refutes the cuts (see the run records); if a block cut overflows, the residual
+buffer moves to the middle, so that the intake's write data crosses instead of
+the read data, or the blocks move outward.
+
+Channels between macros get soft placement blockages that leave room for hold
+buffers (about five on each macro input) but not for logic.
+
+Power grid
+----------
+
+The seven-metal kit is derived at build time from the installed ASAP7
+technology LEF by removing M8, M9, V7, V8 and V9 and the vias and rules that use
+them. The grid has rails on M1 and M2, straps on M5 (0.12 um every 5.4 um), M6
+(0.288 um every 5.4 um) and M7 (0.544 um every 10.8 um). M6 and M7 straps take
+14.4% and 10.8% of their tracks, under the 20% limit. The macros join the grid
+from the M5 straps over their M4 pins. Power enters at M7 feed points, one per
+net in each tile of a 9 x 5 grid (39.2 x 35.3 um), which is at most 40 x 40 um.
+The static drop limit of 3% is the block's whole budget, since the block is
+flat.
+
+Clock structure
+---------------
+
+Each functional clock root is a ``clock_mux`` that selects ``scan_clk`` in scan
+mode. The lanes, banks (with their macros' clocks), the fetch unit, the builder
+and the intake each have a coarse ``clock_gate`` at the unit, enabled when the
+unit has work; synthesis adds fine-grained gates on register enables. At idle
+only the trunks, the gate enables, the AXI slave and the control registers
+toggle. Idle power against full load is measured from the ``idle`` and
+``workload`` runs of the testbench.
+
+Design for test
+---------------
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement into 16 chains of equal length within one
+flop, across both clock domains (a lockup latch where a chain passes from one
+clock's flops to the other's). Both ends of every chain are gated by
+``scan_mode``, so the scan ports are constant in functional mode. The inferred
+clock gates take ``scan_en`` as their test enable. The reset synchronizers stay
+out of the chains.
