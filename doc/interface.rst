@@ -247,8 +247,8 @@ and units 0 to ``B-1`` of every container hold the block. The number of
 containers is ``C = max(1, ceil(U / P))`` where ``U`` is the number of units of
 the joined list. ``C`` over 4 drops the header with ``OVERFLOW``.
 
-Example, NEXT-C-SID with a 32-bit block fcbb:bb00 (B = 2, P = 6), local binding
-SIDs 0x0b00 to 0x0bff with ``BSID_PREFIX`` = 2 (0x0b00 has bits 15:10 = 000010):
+Example, NEXT-C-SID with a 32-bit block fcbb:bb00 (B = 2, P = 6) and
+``BSID_PREFIX`` = 2, which makes 0x0800 to 0x0bff local binding SIDs:
 
 - Policy 1 (index 0x302) holds ``0003 0b05``. Its last C-SID 0b05 is local, so the
   list chains to policy 0x305 and becomes ``0003``.
@@ -419,9 +419,10 @@ Control registers
 
 The control port is AXI4-Lite with 32-bit data. Every register is 32 bits at a
 word-aligned byte address. ``s_axi_wstrb`` must be all ones. A write with
-another strobe, or an access to an address not listed, completes with SLVERR
-and changes nothing; a read of such an address returns zero. Reads of write-only
-fields return zero.
+another strobe, or an access to an address not listed (an address that is not
+word-aligned included), completes with SLVERR and changes nothing; a read of
+such an address returns zero. Reads of write-only fields return zero, and a
+write to a read-only register completes with OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +531,9 @@ at which the synchronizer sees the pin low, so metastability can add one.
 
 A core reset is requested by the synchronizer's output, two ``core_clk`` edges
 after the pin falls. From that edge ``in_ready`` is low, and from the next
-``axi_clk`` edge every AXI ready is low. Six ``core_clk`` edges later, when the
+``axi_clk`` edge every AXI ready is low. A request that the slave accepts at
+that ``axi_clk`` edge, with a ready still high in the cycle before, counts as
+accepted before the request. Six ``core_clk`` edges later, when the
 AXI readies have been low for at least one full ``axi_clk`` cycle, the core
 domain enters reset. The sequence runs to its end once requested, even if the
 pin rises again. The core leaves reset two ``core_clk`` edges after the pin
