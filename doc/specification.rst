@@ -61,7 +61,7 @@ Units
 
 ``LANES`` (2 to 5) and ``CONTEXTS`` are parameters of the package that the RTL
 and the testbench share. ``LANES`` is 2, chosen from the placed cell count (see
-Sizing), and ``CONTEXTS`` is 6 below four lanes and 5 from four lanes up. Memories, clock gates, clock multiplexers
+Sizing), and ``CONTEXTS`` is 6. Memories, clock gates, clock multiplexers
 and synchronizers sit behind the wrappers ``sram_1rw_256x128``,
 ``sram_1rw_256x64``, ``sram_1r1w_128x64``, ``clock_gate``, ``clock_mux`` and
 ``reset_sync``.
@@ -208,9 +208,12 @@ cycle offered, a pending queue of four, retirement one a cycle):
      - 0.500
      - 0.5
 
-The plan had four contexts a lane. Four lanes need five, and fewer lanes, which
-keep to one lane for four headers in a row, need six. The sustained testbench
-run measures the figure on the RTL.
+The plan had four contexts a lane. In the model four lanes need five, and fewer
+lanes, which keep to one lane for four headers in a row, need six. The RTL frees
+a context in the cycle after the builder retires it, one cycle later than the
+model, and at four lanes with five contexts the testbench measured 0.941 headers
+a cycle; six contexts gave 1.000. So every lane has six contexts. The sustained
+testbench run measures the figure at the chosen size.
 
 Sizing
 ------
@@ -234,16 +237,17 @@ Alignment
   The lane selects the source (one of the four bank read registers or the
   residual read register), drops units 0 to ``B-1`` of each container and the
   unused unit of a REPLACE-C-SID container, so that the list's C-SIDs are
-  consecutive, and shifts the list to the context's fill. The fill includes the
-  list of the same context that is in the merge stage in the same cycle, which
-  happens when the residual follows read 3 by one cycle.
+  consecutive, and registers the list with the context's stored flavor, ``B``
+  and block for the checks.
 
 Merge
-  The lane clears the units beyond the list's length (and the chained binding
-  SID, which the fetch unit reports in this cycle), ORs the rest into the
-  context, adds the length to the fill, and runs the checks of the interface
-  document in their order. The first reason sticks. On list 1 it keeps the
-  flavor, ``B``, block and source-address index.
+  The lane shifts the list to the context's fill with a five-stage shifter and
+  writes every unit from the fill up, and runs the checks of the
+  interface document in their order. The fill and the reason reach the context
+  one cycle after the merge, so alignment takes them through a bypass when the
+  residual follows list 3 by one to three cycles. Units beyond the fill are left
+  as they were, and the builder masks them. The first reason sticks. On list 1
+  the lane keeps the flavor, ``B``, block and source-address index.
 
 A list of 28 units shifted to a fill of 28 reaches past unit 31; the lost units
 only belong to a header that drops with ``OVERFLOW``.
@@ -252,9 +256,11 @@ SRH builder
 -----------
 
 The builder takes the oldest context once it is complete, over one retire bus
-shared by the lanes, and puts the block back at the head of each container (the
+shared by the lanes (its head is kept one-hot and worked out a cycle ahead), and puts the block back at the head of each container (the
 container count is ``max(1, ceil(fill / P))``). It then fills in the SRH fields
-and the outer header and registers the descriptor. A dropped header's
+and the outer header and registers the descriptor. Only the output register
+sees ``out_ready``: a one-entry skid behind it takes the packed word when the
+output stalls, and the stages before it move on registered state. A dropped header's
 descriptor is cleared but for its drop flag, reason, tag and sequence.
 
 Control port
