@@ -116,8 +116,9 @@ that covers it. Test names are the testbench's runs (``+test=NAME``).
        slot, so a context is held 17 cycles and four contexts give 0.889 of a
        header a cycle in the occupancy model.
      - serious
-     - Five contexts a lane at four lanes, six below; the arbiter keeps to one
-       lane while it can take headers.
+     - Six contexts a lane (the RTL frees a context the cycle after
+       retirement, and five gave 0.941 on the RTL at four lanes); the arbiter
+       keeps to one lane while it can take headers.
      - ``workload``
    * - R2-1
      - In-order retirement deadlocks when younger headers, granted first reads
