@@ -10,6 +10,14 @@ SYNTH_VERSION = $(shell gatesyn --version 2>/dev/null | head -1)
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 PNR_VERSION = $(shell laypnr -version 2>/dev/null | head -1)
 
+# Options of laypnr's own that the layout stages add to OpenROAD commands. Its tree builder spends
+# skew on timing unless -max_skew bounds it (ps; port budgets allow registers 30 ps off the mean),
+# and copies the clock muxes unless -no_gate_clones, which would leave the axi_clk delay behind the
+# port instead of behind the mux that scan_clk shares. Its extraction stops on a router fault unless
+# -for_timing, which only warns.
+export CTS_OPTIONS = -max_skew 30 -no_gate_clones
+export EXTRACT_OPTIONS = -for_timing
+
 # Pictures: laypnr draws none, so OpenROAD renders the DEF off screen.
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
 
