@@ -13,8 +13,12 @@ RTL_PACKAGE := rtl/waterfall_bsid_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+CAPTURE_SDC := constraints/capture.sdc
+ROUTING_LAYERS := M2 M3 M4 M5 M6 M7
+MAX_STRAP_PERCENT := 20
 MAX_SLVT_PERCENT := 35
 
+export MAX_SLVT_PERCENT
 export DESIGN_TOP := $(DESIGN)
 export BUILD_DIR := $(BUILD)
 export KIT_DIR := $(BUILD)/kit
@@ -36,7 +40,9 @@ define stage
 	    $(STAMP) write $@ $(2) && echo "$(1): done in $$(( $$(date +%s) - start )) s"; fi
 endef
 
-.PHONY: all kit synth floorplan pdn scan place image check check-bad ci clean FORCE
+.PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
+    image check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
+    layout-checks-bad ci clean FORCE
 FORCE:
 
 all: place image
@@ -45,7 +51,7 @@ all: place image
 
 KIT_STAMP := $(BUILD)/kit/stamp
 KIT_INPUTS := flow/kit.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/KLayout/asap7.lyt \
-    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 kit: $(KIT_STAMP)
 $(KIT_STAMP): FORCE
 	$(call stage,kit,$(KIT_INPUTS),$(PYTHON) flow/kit.py --platform $(PLATFORM_DIR) --out $(KIT_DIR))
@@ -62,7 +68,7 @@ $(SYNTH_STAMP): $(KIT_STAMP) FORCE
 
 # Layout stages
 
-FLOW_SETTINGS := flow/settings.tcl tools/tools.mk "=$(PNR_VERSION)"
+FLOW_SETTINGS := flow/settings.tcl flow/procs.tcl tools/tools.mk "=$(PNR_VERSION)" =$(MAX_SLVT_PERCENT)
 
 FLOORPLAN_STAMP := $(BUILD)/floorplan/stamp
 floorplan: $(FLOORPLAN_STAMP)
@@ -80,13 +86,91 @@ scan: $(SCAN_STAMP)
 $(SCAN_STAMP): $(PDN_STAMP) FORCE
 	$(call stage,scan_swap,$(PDN_STAMP) $(FLOW_SETTINGS) flow/scan_swap.tcl,$(PNR_RUN) flow/scan_swap.tcl)
 
-PLACE_STAMP := $(BUILD)/place/stamp
-place: $(PLACE_STAMP)
-$(PLACE_STAMP): $(SCAN_STAMP) FORCE
-	$(call stage,place,$(SCAN_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl,\
+GLOBAL_PLACE_STAMP := $(BUILD)/place/global_stamp
+$(GLOBAL_PLACE_STAMP): $(SCAN_STAMP) FORCE
+	$(call stage,global_place,$(SCAN_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl,\
 	    $(PNR_RUN) flow/place.tcl)
 
-# Clock tree and routing stages follow place in the same way, each stamping on the one before.
+PLACE_STAMP := $(BUILD)/place/stamp
+place: $(PLACE_STAMP)
+$(PLACE_STAMP): $(GLOBAL_PLACE_STAMP) FORCE
+	$(call stage,place,$(GLOBAL_PLACE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place_repair.tcl,\
+	    $(PNR_RUN) flow/place_repair.tcl)
+
+CTS_STAMP := $(BUILD)/cts/stamp
+cts: $(CTS_STAMP)
+$(CTS_STAMP): $(PLACE_STAMP) FORCE
+	$(call stage,cts,$(PLACE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/cts.tcl flow/clocks.tcl,\
+	    $(PNR_RUN) flow/cts.tcl)
+
+# Global routing is judged before detailed routing: any overflow stops the flow here.
+GLOBAL_ROUTE_STAMP := $(BUILD)/route/global_stamp
+global-route: $(GLOBAL_ROUTE_STAMP)
+$(GLOBAL_ROUTE_STAMP): $(CTS_STAMP) FORCE
+	$(call stage,global_route,$(CTS_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/global_route.tcl \
+	    scripts/route_overflow.py scripts/congestion_map.py,\
+	    $(PNR_RUN) flow/global_route.tcl && \
+	    $(PYTHON) scripts/route_overflow.py $(BUILD)/route/global_route.log --layers $(ROUTING_LAYERS) \
+	        --report $(BUILD)/route/overflow.rpt && \
+	    $(PYTHON) scripts/congestion_map.py --guides $(BUILD)/route/$(DESIGN).guide --def $(BUILD)/route/global.def \
+	        --tech-lef $(KIT_DIR)/tech.lef --layers $(ROUTING_LAYERS) --png $(BUILD)/route/congestion.png \
+	        --report $(BUILD)/route/congestion_map.rpt)
+
+ROUTE_STAMP := $(BUILD)/route/stamp
+route: $(ROUTE_STAMP)
+$(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
+	$(call stage,route,$(GLOBAL_ROUTE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/route.tcl,$(PNR_RUN) flow/route.tcl)
+
+ECO_STAMP := $(BUILD)/eco/stamp
+eco: $(ECO_STAMP)
+$(ECO_STAMP): $(ROUTE_STAMP) FORCE
+	$(call stage,eco,$(ROUTE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/eco.tcl,$(PNR_RUN) flow/eco.tcl)
+
+# Final views: one session for the layout, netlists and parasitics, then one for each corner's
+# timing view.
+VIEW_CORNERS := slow typical fast
+FINAL_STAMP := $(BUILD)/final/stamp
+final: $(FINAL_STAMP)
+$(FINAL_STAMP): $(ECO_STAMP) FORCE
+	$(call stage,final,$(ECO_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/final.tcl flow/views.tcl scripts/vt_share.py,\
+	    $(PNR_RUN) flow/final.tcl && \
+	    for corner in $(VIEW_CORNERS); do CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done && \
+	    $(PYTHON) scripts/vt_share.py $(BUILD)/final/$(DESIGN).def --max-slvt $(MAX_SLVT_PERCENT))
+
+# GDS: the final DEF streamed with the kit's layer map and merged with the cells' layouts. The SRAM
+# macros have no layout in the kit and stay empty cells.
+GDS := $(BUILD)/final/$(DESIGN).gds
+GDS_STAMP := $(BUILD)/final/gds_stamp
+gds: $(GDS_STAMP)
+$(GDS_STAMP): $(FINAL_STAMP) FORCE
+	$(call stage,gds,$(FINAL_STAMP) scripts/gds_merge.py scripts/gds_layers.py,\
+	    $(PYTHON) scripts/gds_merge.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) --kit $(KIT_DIR)/kit.json \
+	        --allow-empty 'fake.*' --out $(GDS) && \
+	    $(PYTHON) scripts/gds_layers.py $(GDS) --kit $(KIT_DIR)/kit.json)
+
+# Scan capture: scan_clk on both trees with scan_en low, timed at the slow and the fast corner.
+CAPTURE_STAMP := $(BUILD)/final/capture_stamp
+capture: $(CAPTURE_STAMP)
+$(CAPTURE_STAMP): $(FINAL_STAMP) FORCE
+	$(call stage,capture,$(FINAL_STAMP) $(CAPTURE_SDC) flow/capture_timing.tcl,\
+	    CORNER=slow $(PNR_RUN) flow/capture_timing.tcl && CORNER=fast $(PNR_RUN) flow/capture_timing.tcl)
+
+# Hand-off views
+
+HANDOFF := $(BUILD)/handoff
+handoff: $(GDS_STAMP)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	cp $(GDS) $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_physical.v \
+	    $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).sdc $(HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(BUILD)/final/$(DESIGN)_$$corner.lib $(BUILD)/final/$(DESIGN)_$$corner.spef $(HANDOFF)/ || exit 1; done
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF)/constraints/
+	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# Sign-off reads the final DEF and GDS named in its configuration.
+signoff: $(GDS_STAMP)
+	signoff run signoff/$(DESIGN).toml
 
 # Picture of the placed layout
 
@@ -115,7 +199,50 @@ check-bad: $(KIT_STAMP)
 	    { cat $(BUILD)/place/check_bad.log; echo "check-bad: no '$$reason' failure"; exit 1; }; done
 	@echo "check-bad: failed as expected"
 
+# Checks on the final layout, each with a bad case that must fail for its reason
+
+check-gds: $(GDS_STAMP)
+	$(PYTHON) scripts/gds_layers.py $(GDS) --kit $(KIT_DIR)/kit.json
+
+check-gds-bad: $(KIT_STAMP)
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) tests/cases/bad_gds.py $(BUILD)/checks/bad_layers.gds
+	@if $(PYTHON) scripts/gds_layers.py $(BUILD)/checks/bad_layers.gds --kit $(KIT_DIR)/kit.json \
+	    > $(BUILD)/checks/gds_bad.log 2>&1; then \
+	    cat $(BUILD)/checks/gds_bad.log; echo "check-gds-bad: the bad GDS passed"; exit 1; fi
+	@for layer in M8 M9 V7; do grep -q "FAIL $$layer " $(BUILD)/checks/gds_bad.log || \
+	    { cat $(BUILD)/checks/gds_bad.log; echo "check-gds-bad: no '$$layer' failure"; exit 1; }; done
+	@cat $(BUILD)/checks/gds_bad.log; echo "check-gds-bad: failed as expected"
+
+check-straps: $(FINAL_STAMP)
+	$(PYTHON) scripts/strap_share.py $(BUILD)/final/$(DESIGN).def --tech-lef $(KIT_DIR)/tech.lef \
+	    --max-percent $(MAX_STRAP_PERCENT)
+
+check-straps-bad: $(KIT_STAMP)
+	@mkdir -p $(BUILD)/checks
+	@if $(PYTHON) scripts/strap_share.py tests/cases/bad_straps.def --tech-lef $(KIT_DIR)/tech.lef \
+	    --max-percent $(MAX_STRAP_PERCENT) > $(BUILD)/checks/straps_bad.log 2>&1; then \
+	    cat $(BUILD)/checks/straps_bad.log; echo "check-straps-bad: the bad straps passed"; exit 1; fi
+	@grep -q "FAIL M6" $(BUILD)/checks/straps_bad.log || \
+	    { cat $(BUILD)/checks/straps_bad.log; echo "check-straps-bad: no 'M6' failure"; exit 1; }
+	@cat $(BUILD)/checks/straps_bad.log; echo "check-straps-bad: failed as expected"
+
+check-vt: $(FINAL_STAMP)
+	$(PYTHON) scripts/vt_share.py $(BUILD)/final/$(DESIGN).def --max-slvt $(MAX_SLVT_PERCENT)
+
+check-vt-bad:
+	@mkdir -p $(BUILD)/checks
+	@if $(PYTHON) scripts/vt_share.py tests/cases/bad_vt.def --max-slvt $(MAX_SLVT_PERCENT) \
+	    > $(BUILD)/checks/vt_bad.log 2>&1; then \
+	    cat $(BUILD)/checks/vt_bad.log; echo "check-vt-bad: the bad cell mix passed"; exit 1; fi
+	@grep -q "SLVT is 57.1% of the cells" $(BUILD)/checks/vt_bad.log || \
+	    { cat $(BUILD)/checks/vt_bad.log; echo "check-vt-bad: not failed on the SLVT share"; exit 1; }
+	@cat $(BUILD)/checks/vt_bad.log; echo "check-vt-bad: failed as expected"
+
+layout-checks-bad: check-gds-bad check-straps-bad check-vt-bad
+
 ci: check check-bad
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts \
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks

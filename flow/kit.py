@@ -75,21 +75,31 @@ def trim_tech_lef(source, target):
 
 
 def trim_layer_map(lyt, target):
+    """Keep the map's entries for the layers that stay; return them and the GDS layer numbers of the others."""
     # The stock .lyt holds the LEF/DEF layer map as one layer_map(...) expression.
     match = re.search(r"<layer-map>layer_map\(([^)]+)\)</layer-map>", lyt.read_text())
     if not match:
         fail(f"no LEF/DEF layer map in {lyt}")
     entries = re.findall(r"'([^']+)'", match.group(1))
     kept = []
+    removed = {}
     for entry in entries:
         name = entry.split(":")[0].strip().split(".")[0]
         if name not in REMOVED_LAYERS:
             kept.append(entry.strip())
+            continue
+        number = re.search(r":\s*(\d+)/\d+", entry)
+        if not number:
+            fail(f"no GDS layer in the map entry '{entry}'")
+        removed[name] = int(number.group(1))
     for layer in ROUTING_LAYERS:
         if not any(entry.startswith(f"{layer} ") for entry in kept):
             fail(f"{layer} is missing from the layer map")
+    for layer in REMOVED_LAYERS - {"Pad"}:
+        if layer not in removed:
+            fail(f"{layer} is missing from the stock layer map")
     target.write_text("\n".join(kept) + "\n")
-    return kept
+    return kept, removed
 
 
 def trim_lyt(lyt, layer_map, tech_lef, target):
@@ -137,7 +147,7 @@ def main():
 
     tech_lef = out / "tech.lef"
     dropped = trim_tech_lef(platform / "lef" / "asap7_tech_1x_201209.lef", tech_lef)
-    layer_map = trim_layer_map(platform / "KLayout" / "asap7.lyt", out / "layers.map")
+    layer_map, removed_numbers = trim_layer_map(platform / "KLayout" / "asap7.lyt", out / "layers.map")
     trim_lyt(platform / "KLayout" / "asap7.lyt", layer_map, tech_lef, out / "asap7_7m.lyt")
 
     rc_lines = trim_commands(platform / "setRC.tcl", out / "rc.tcl",
@@ -153,7 +163,9 @@ def main():
     cell_lefs = [str(lef / f"asap7sc7p5t_28_{CELL_LEF_TAGS[t]}_1x_220121a.lef") for t in THRESHOLDS]
     macro_lefs = [str(lef / f"{name}.lef") for name in MACROS]
     macro_libs = [str(platform / "lib" / "NLDM" / f"{name}.lib") for name in MACROS]
-    for path in cell_lefs + macro_lefs + macro_libs:
+    cell_gds = [str(platform / "gds" / f"asap7sc7p5t_28_{CELL_LEF_TAGS[t]}_220121a.gds") for t in THRESHOLDS]
+    rcx_rules = str(platform / "rcx_patterns.rules")
+    for path in cell_lefs + macro_lefs + macro_libs + cell_gds + [rcx_rules]:
         if not Path(path).is_file():
             fail(f"missing {path}")
 
@@ -166,6 +178,9 @@ def main():
         "rc": str(out / "rc.tcl"),
         "tracks": str(out / "tracks.tcl"),
         "layer_map": str(out / "layers.map"),
+        "removed_gds_layers": removed_numbers,
+        "cell_gds": cell_gds,
+        "rcx_rules": rcx_rules,
         "lyt": str(out / "asap7_7m.lyt"),
         "routing_layers": ROUTING_LAYERS,
     }
@@ -176,6 +191,8 @@ def main():
     # The stages are Tcl, so the same lists go into a file that they can source.
     with open(out / "kit.tcl", "w") as tcl:
         for key, value in settings.items():
+            if isinstance(value, dict):
+                value = [f"{name} {number}" for name, number in sorted(value.items())]
             words = value if isinstance(value, list) else [value]
             tcl.write(f"set kit({key}) {{{' '.join(words)}}}\n")
 

@@ -72,7 +72,9 @@ set slice_width [expr {[[[lindex [macros_of fakeregfile_128x64] 0] getMaster] ge
 
 # Each bank is a back-to-back pair of columns, two macros high and flush with the south edge. The
 # outer column reads from the west (east in the mirrored block), the inner one faces the middle. Top
-# macros are flipped so that address and clock pins of a column meet at its middle.
+# macros are flipped so that address and clock pins of a column meet at its middle. The rows of a
+# stack keep stack_gap apart, since the macros' M4 blockages count as wide metal, which needs 72 nm
+# to its neighbours, and diagonal neighbours would otherwise break the corner spacing rule.
 set west_columns [list $macros(bank_inset)]
 lappend west_columns [expr {[lindex $west_columns 0] + $list_width}]
 lappend west_columns [expr {[lindex $west_columns 1] + $list_width + $macros(pair_channel)}]
@@ -96,7 +98,8 @@ foreach inst [macros_of fakeram_256x128] {
     }
     set y 0.0
     if {$upper} {
-        set y [expr {[snapped_y [$inst getMaster] 0.0 $bottom_orient] + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {[snapped_y [$inst getMaster] 0.0 $bottom_orient] + [[$inst getMaster] getHeight] / double($dbu) \
+            + $macros(stack_gap)}]
     }
     place_at $inst $x $y $orient $mirror
 }
@@ -117,14 +120,16 @@ foreach inst [macros_of fakeram_256x64] {
     }
     set y 0.0
     if {$upper} {
-        set y [expr {[snapped_y [$inst getMaster] 0.0 $bottom_orient] + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {[snapped_y [$inst getMaster] 0.0 $bottom_orient] + [[$inst getMaster] getHeight] / double($dbu) \
+            + $macros(stack_gap)}]
     }
     place_at $inst $x $y $orient $mirror
 }
 
 # Residual buffer
 
-# Two columns of four slices near the west edge, centred in height, all reading toward the middle.
+# Two columns of four slices near the west edge, centred in height, all reading toward the middle,
+# with stack_gap between them as in the bank stacks.
 set slice_height [expr {[[[lindex [macros_of fakeregfile_128x64] 0] getMaster] getHeight] / double($dbu)}]
 set stack_bottom [expr {($core_h - 4 * $slice_height) / 2.0}]
 set slices {}
@@ -136,9 +141,9 @@ foreach entry [lsort -integer -index 0 $slices] {
     lassign $entry slice inst
     set column [expr {$slice / 4}]
     set level [expr {$slice % 4}]
-    if {$level == 0} { set top $stack_bottom }
+    set y [expr {$level == 0 ? $stack_bottom : $top + $macros(stack_gap)}]
     set x [expr {$macros(residual_inset) + $column * ($slice_width + $macros(residual_channel))}]
-    set top [place_at $inst $x $top [lindex {MY R180} [expr {$level % 2}]]]
+    set top [place_at $inst $x $y [lindex {MY R180} [expr {$level % 2}]]]
 }
 
 # Every macro must have been placed by one of the rules above.

@@ -12,6 +12,16 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M7
 set func_sdc constraints/func.sdc
+set capture_sdc constraints/capture.sdc
+set dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Options of the layout tool's own, from tools/tools.mk
+set tool_options(cts) [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+set tool_options(extract) [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
+
+# SLVT share of the standard cells, with a small reserve under the cap for later stages
+set vt(max_slvt_percent) $::env(MAX_SLVT_PERCENT)
+set vt(guard_percent) 0.5
 
 # Floorplan
 
@@ -31,6 +41,7 @@ set macros(bank_inset) 60.0
 set macros(pair_channel) 10.0
 set macros(desc_channel) 10.0
 set macros(max_channel) 14.0
+set macros(stack_gap) 0.072
 
 set taps(distance) 25
 set taps(halo) 1.0
@@ -62,6 +73,47 @@ set pdn(feed_tile) 40.0
 
 set place(density) 0.70
 set place(seed) 1
+set place(setup_margin) 0
+set place(max_utilization) 80
+set place(padded_cells) {OA33* AO33* OA222* AO222*}
+set place(padding) 1
+
+# Clock tree
+
+# Clock wires are estimated as routed on M5, whose resistance is well under the platform's average.
+set cts(wire_layer) M5
+set cts(root_buffer) BUFx12f_ASAP7_75t_SL
+set cts(buffers) BUFx12f_ASAP7_75t_SL
+set cts(macro_buffer) BUFx12f_ASAP7_75t_SL
+set cts(cluster_size) 30
+set cts(cluster_diameter) 40
+set cts(ndr) root_only
+set cts(balanced_clock) axi_clk
+set cts(reference_clock) core_clk
+set cts(delay_buffer) BUFx4f_ASAP7_75t_SL
+set cts(balance_tolerance) 3.0
+set cts(setup_margin) 0
+set cts(hold_margin) 5
+set cts(max_hold_buffer_percent) 20
+
+# Routing
+
+set route(clock_layers) M4-M7
+# No layer adjustment: with the low layers cut by 0.3 or more the global route overflowed, and the
+# detailed router closes what is left in further calls (max_calls).
+set route(adjustments) {}
+set route(congestion_iterations) 50
+set route(seed) 0
+set route(max_calls) 3
+set route(setup_margin) 0
+set route(hold_margin) 2
+set route(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Routed ECO
+
+set eco(setup_margin) 0
+set eco(hold_margin) 2
+set eco(max_touched_share) 0.05
 
 # Scan
 

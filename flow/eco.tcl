@@ -1,0 +1,77 @@
+# Routed ECO: setup and hold repair on extracted parasitics, then the touched nets routed again
+
+source flow/settings.tcl
+source flow/procs.tcl
+
+read_kit {slow fast}
+read_db $build/route/$design.odb
+set ::flow_scan_timing 1
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $kit(rc)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $route(clock_layers)
+set_dont_use $dont_use
+pad_cells
+
+extract_parasitics -ext_model_file $kit(rcx_rules) {*}$tool_options(extract)
+report_stage eco before_
+
+# Repair
+
+set setup_slack [scene_slack slow max]
+set hold_slack [scene_slack fast min]
+if {$setup_slack >= $eco(setup_margin) && $hold_slack >= $eco(hold_margin)} {
+    puts [format "eco: setup %.1f ps and hold %.1f ps need no repair" $setup_slack $hold_slack]
+    file copy -force $build/route/drc.rpt $build/eco/drc.rpt
+} else {
+    set before [netlist_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco(setup_margin)
+    repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+    vt_guard
+    detailed_placement
+    check_placement -verbose
+
+    # Nets whose pins changed, moved or were resized lose their wires and are routed again. An ECO
+    # that touches many nets routes every net again from a fresh global route: routed on their
+    # old guides, 19,000 touched nets kept 1,800 violations after three calls, and all nets on
+    # kept guides 16,500.
+    set touched [touched_nets $before [netlist_snapshot]]
+    set signal_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} { lappend signal_nets $net }
+    }
+    puts "eco: [llength $touched] of [llength $signal_nets] nets touched"
+    if {[llength $touched] <= $eco(max_touched_share) * [llength $signal_nets]} {
+        foreach net $touched {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+    } else {
+        global_route -end_incremental
+        foreach net $signal_nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: every net routed again"
+        foreach {layer adjustment} $route(adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
+        global_route -congestion_iterations $route(congestion_iterations)
+    }
+    route_until_clean $build/eco/drc.rpt $route(max_calls)
+    set antennas [check_antennas -report_file $build/eco/antenna.rpt]
+    if {$antennas > 0} { error "$antennas antenna violations after the ECO, see $build/eco/antenna.rpt" }
+    filler_placement $route(fill_cells)
+    global_connect
+    check_placement -verbose
+    extract_parasitics -ext_model_file $kit(rcx_rules) {*}$tool_options(extract)
+}
+
+# Reports
+
+report_stage eco
+report_route eco $build/eco/drc.rpt
+
+# Results
+
+write_db $build/eco/$design.odb
+write_def $build/eco/$design.def
