@@ -40,6 +40,7 @@ define stage
 	    $(STAMP) write $@ $(2) && echo "$(1): done in $$(( $$(date +%s) - start )) s"; fi
 endef
 
+.PHONY: ci-function ci-flow ci-early ci-checks
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
     image check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
@@ -241,8 +242,32 @@ check-vt-bad:
 
 layout-checks-bad: check-gds-bad check-straps-bad check-vt-bad
 
-ci: check check-bad
+# Continuous integration: the function checks of sign-off, the flow through routing and the final
+# netlist, the early sign-off of the placed design, the layout and scan checks, the gate on slack and
+# router violations, and the equivalence of the last netlist. Each own check also runs on its bad input.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+ci: ci-function ci-flow ci-early ci-checks equiv equiv-bad
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+
+ci-flow: $(FINAL_STAMP)
+	$(PYTHON) scripts/pending_gate.py $(BUILD)/route/figures.txt $(BUILD)/eco/figures.txt \
+	    --require setup_wns_ps hold_wns_ps router_violations
+	@if $(PYTHON) scripts/pending_gate.py tests/cases/gate_bad_figures.txt --pending /dev/null \
+	    > $(BUILD)/gate_bad.log 2>&1; then cat $(BUILD)/gate_bad.log; \
+	    echo "gate: the bad figures passed"; exit 1; else echo "gate: bad figures failed as expected"; fi
+
+ci-early: $(PLACE_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/ci-early
+
+ci-checks: check check-bad check-gds check-straps check-vt layout-checks-bad \
+    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts \
 	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks
+
+include tools/checks.mk
+include tools/equiv.mk
