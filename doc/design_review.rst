@@ -150,4 +150,5 @@ that covers it. Test names are the testbench's runs (``+test=NAME``).
      - serious
      - A capture-mode timing run at the slow and fast corners, with hold closed
        on the crossings in that mode too.
-     - not built yet: the capture-mode run joins the flow with the clock tree
+     - the capture-mode constraints and timing script of the flow; not yet
+       run on a clean routed database, and listed as open
