@@ -80,5 +80,31 @@ after global routing with the global-route parasitics (before detailed
 routing), keep the builder's capture register beside the lanes' retire mux, and
 redo the ECO incrementally.
 
+The committed flow (commit ac49041, run ci-ac49041 from a clean checkout as CI
+runs it) repairs design rules and timing after global routing. Placement and
+the clock tree give the same figures as above. Detailed routing then ends at
+-208.8 ps of setup slack, +4.6 ps of hold and 11,566 router violations, and the
+ECO stage, which now re-routes only the nets that it touched, at -101.2 ps
+(TNS -17,046 ps), +2.4 ps of hold, 86 router violations and 91,343 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - router violations
+     - cells
+   * - full-cc5bf07, ECO
+     - -330.5
+     - -7.2
+     - 26,683
+     - 89,865
+   * - ci-ac49041, ECO
+     - -101.2
+     - +2.4
+     - 86
+     - 91,343
+
 Not run: the whole sign-off (DRC, LVS, IR drop, sign-off timing at three
 corners), the capture-mode timing and the idle power after the clock tree.
