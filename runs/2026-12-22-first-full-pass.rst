@@ -46,7 +46,7 @@ parasitics as each stage has them).
      - 89,865
      - 14.5%
 
-Placement met the milestone's bar (about -35 ps at the slow corner) after the
+Placement met its aim (about -35 ps, 5% of the period, at the slow corner) after the
 fetch-side and lane-side RTL changes of commits a058c84 and the lane timing
 commit before it: the chain detector, the builder's out_ready fan-out and the
 retirement head had been 400 ps short.
