@@ -80,7 +80,7 @@ after global routing with the global-route parasitics (before detailed
 routing), keep the builder's capture register beside the lanes' retire mux, and
 redo the ECO incrementally.
 
-The committed flow (commit ac49041, run ci-ac49041 from a clean checkout as CI
+The committed flow (commit a182621, run ci-a182621 from a clean checkout as CI
 runs it) repairs design rules and timing after global routing. Placement and
 the clock tree give the same figures as above. Detailed routing then ends at
 -208.8 ps of setup slack, +4.6 ps of hold and 11,566 router violations, and the
@@ -100,7 +100,7 @@ ECO stage, which now re-routes only the nets that it touched, at -101.2 ps
      - -7.2
      - 26,683
      - 89,865
-   * - ci-ac49041, ECO
+   * - ci-a182621, ECO
      - -101.2
      - +2.4
      - 86

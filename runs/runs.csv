@@ -8,5 +8,5 @@ full-cc5bf07-cts,2026-12-22,cc5bf07,2,cts,-16.5,-703,5.7,,,61066,85466,64097,cor
 full-cc5bf07-groute,2026-12-22,cc5bf07,2,global route,-600.1,-238994,-14.7,0,,61066,85466,64097,M6 at 50% of capacity
 full-cc5bf07-route,2026-12-22,cc5bf07,2,detailed route,-456.3,-112160,-8.2,0,90,61066,85466,64097,retire bus and bank 3 read data on long M6 wires
 full-cc5bf07-eco,2026-12-22,cc5bf07,2,eco,-330.5,-135995,-7.2,,26683,61066,89865,64097,ECO re-route broke the routed database
-ci-ac49041-route,2026-12-22,ac49041,2,detailed route,-208.8,-40267,4.6,0,11566,61066,89586,64097,clean checkout as CI runs it; repair after global routing
-ci-ac49041-eco,2026-12-22,ac49041,2,eco,-101.2,-17046,2.4,,86,61066,91343,64097,clean checkout as CI runs it; last database of the flow
+ci-a182621-route,2026-12-22,a182621,2,detailed route,-208.8,-40267,4.6,0,11566,61066,89586,64097,clean checkout as CI runs it; repair after global routing
+ci-a182621-eco,2026-12-22,a182621,2,eco,-101.2,-17046,2.4,,86,61066,91343,64097,clean checkout as CI runs it; last database of the flow
