@@ -101,8 +101,8 @@ $(PLACE_STAMP): $(GLOBAL_PLACE_STAMP) FORCE
 CTS_STAMP := $(BUILD)/cts/stamp
 cts: $(CTS_STAMP)
 $(CTS_STAMP): $(PLACE_STAMP) FORCE
-	$(call stage,cts,$(PLACE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/cts.tcl flow/clocks.tcl,\
-	    $(PNR_RUN) flow/cts.tcl)
+	$(call stage,cts,$(PLACE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/clocks.tcl \
+	    flow/scan_hold.tcl,$(PNR_RUN) flow/cts.tcl && $(PNR_RUN) flow/scan_hold.tcl)
 
 # Global routing is judged before detailed routing: any overflow stops the flow here.
 GLOBAL_ROUTE_STAMP := $(BUILD)/route/global_stamp
@@ -154,7 +154,8 @@ CAPTURE_STAMP := $(BUILD)/final/capture_stamp
 capture: $(CAPTURE_STAMP)
 $(CAPTURE_STAMP): $(FINAL_STAMP) FORCE
 	$(call stage,capture,$(FINAL_STAMP) $(CAPTURE_SDC) flow/capture_timing.tcl,\
-	    CORNER=slow $(PNR_RUN) flow/capture_timing.tcl && CORNER=fast $(PNR_RUN) flow/capture_timing.tcl)
+	    CORNER=slow $(PNR_RUN) flow/capture_timing.tcl; slow=$$?; \
+	    CORNER=fast $(PNR_RUN) flow/capture_timing.tcl && exit $$slow)
 
 # Hand-off views
 

@@ -28,15 +28,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set scan [at_mean_arrival scan_clk]
+set scan_clock [at_mean_arrival scan_clk]
 
 # Data ports
 
 set data_inputs [get_ports -filter "direction == input" {in_* out_* s_axi_* scan_in* scan_en scan_mode}]
-set_input_delay {*}$scan -max 2000 $data_inputs
-set_input_delay {*}$scan -min 0 $data_inputs
-set_output_delay {*}$scan -max 2000 [all_outputs]
-set_output_delay {*}$scan -min 0 [all_outputs]
+set_input_delay {*}$scan_clock -max 2000 $data_inputs
+set_input_delay {*}$scan_clock -min 0 $data_inputs
+set_output_delay {*}$scan_clock -max 2000 [all_outputs]
+set_output_delay {*}$scan_clock -min 0 [all_outputs]
 
 # Resets
 

@@ -49,7 +49,7 @@ proc balance_clock {clock_name reference_name buffer_cell tolerance} {
         for {set index 0} {$index < $count} {incr index} {
             # Each buffer goes right behind the mux, so the net is found again every time.
             set buffer [insert_buffer -net [root_net $clock_name] -buffer_cell $buffer_cell \
-                -buffer_name ${clock_name}_balance -net_name ${clock_name}_balance]
+                -buffer_name ${clock_name}_balance -net_name ${clock_name}_delayed]
             $buffer setDoNotTouch 1
         }
         incr added $count
@@ -131,7 +131,7 @@ proc hang_macro_clocks {inst iterms root_net buffer_cell} {
     }
     set master [[ord::get_db] findMaster $buffer_cell]
     set name "[string map {\\ {} . _ [ _ ] _} [$inst getName]]_clock"
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source

@@ -17,7 +17,8 @@ set_wire_rc -clock -layer $cts(wire_layer)
 # Macro clock pins
 
 # The tree builder would put the SRAMs on a tree of their own, clocked well before their flops.
-# Their clock pins come off before the tree and go onto the nearest leaf of their register tree after.
+# Their clock pins come off before the tree, and each macro gets a buffer of its own on its
+# register tree after it.
 set clock_pins {}
 foreach master_name $kit(macros) {
     foreach lib_pin [get_lib_pins $master_name/*] {
@@ -56,8 +57,9 @@ estimate_parasitics -placement
 
 # Balance axi_clk
 
-# axi_clk's tree is delayed at its root until its mean arrival, source window included, meets
-# core_clk's. The crossings between the two are timed as synchronous.
+# axi_clk's tree is delayed behind its clock mux until its mean arrival, source window included,
+# meets core_clk's. The crossings between the two are timed as synchronous, and scan_clk passes the
+# same delay.
 balance_clock $cts(balanced_clock) $cts(reference_clock) $cts(delay_buffer) $cts(balance_tolerance)
 
 # Port budgets
@@ -86,5 +88,4 @@ write_clock_report $build/cts/clock_tree.rpt
 
 # Results
 
-write_db $build/cts/$design.odb
-write_def $build/cts/$design.def
+write_db $build/cts/func.odb

@@ -1,4 +1,4 @@
-# Routed ECO: setup and hold repair on extracted parasitics, then the touched nets routed again
+# Routed ECO: limits, setup and hold repaired on extracted parasitics, then the touched nets routed again
 
 source flow/settings.tcl
 source flow/procs.tcl
@@ -27,6 +27,8 @@ if {$setup_slack >= $eco(setup_margin) && $hold_slack >= $eco(hold_margin)} {
     set before [netlist_snapshot]
     remove_fillers
     global_route -start_incremental
+    # Extracted wires break slew limits that the estimates met, so limits are repaired first.
+    repair_design
     repair_timing -setup -setup_margin $eco(setup_margin)
     repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
     vt_guard
@@ -34,9 +36,9 @@ if {$setup_slack >= $eco(setup_margin) && $hold_slack >= $eco(hold_margin)} {
     check_placement -verbose
 
     # Nets whose pins changed, moved or were resized lose their wires and are routed again. An ECO
-    # that touches many nets routes every net again from a fresh global route: routed on their
-    # old guides, 19,000 touched nets kept 1,800 violations after three calls, and all nets on
-    # kept guides 16,500.
+    # that touches many nets routes every net again from a fresh global route: with 19,000 of
+    # 95,000 nets touched, three calls of the router left 1,800 violations on the touched nets'
+    # updated guides and 16,500 with every net on its old guide, against 400 from a fresh route.
     set touched [touched_nets $before [netlist_snapshot]]
     set signal_nets {}
     foreach net [[ord::get_db_block] getNets] {

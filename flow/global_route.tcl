@@ -18,8 +18,7 @@ pad_cells
 foreach {layer adjustment} $route(adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
 # Congestion is allowed here so that the route always finishes; the overflow check after this stage
 # stops the flow before detailed routing.
-global_route -allow_congestion -congestion_iterations $route(congestion_iterations) \
-    -congestion_report_file $build/route/congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations $route(congestion_iterations) -verbose
 
 # Repair on global routes
 
@@ -27,14 +26,17 @@ global_route -allow_congestion -congestion_iterations $route(congestion_iteratio
 # repaired again on the global routes, whose wires are close to the final ones.
 estimate_parasitics -global_routing
 report_stage route unrepaired_
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -setup_margin $route(setup_margin)
 vt_guard
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+
+# The repaired netlist is routed afresh, and this route is the one that the overflow check judges:
+# an incremental update after the repair ended with overflow where a full route had none.
+global_route -allow_congestion -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $build/route/congestion.rpt -verbose
 write_guides $build/route/$design.guide
 
 # Reports

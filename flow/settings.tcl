@@ -12,6 +12,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M7
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 set capture_sdc constraints/capture.sdc
 set dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -95,6 +96,8 @@ set cts(balance_tolerance) 3.0
 set cts(setup_margin) 0
 set cts(hold_margin) 5
 set cts(max_hold_buffer_percent) 20
+# Shift paths from and to the scan ports are repaired with room for what routing adds.
+set cts(shift_hold_margin) 10
 
 # Routing
 
@@ -104,7 +107,7 @@ set route(clock_layers) M4-M7
 set route(adjustments) {}
 set route(congestion_iterations) 50
 set route(seed) 0
-set route(max_calls) 3
+set route(max_calls) 5
 set route(setup_margin) 0
 set route(hold_margin) 2
 set route(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
