@@ -42,7 +42,7 @@ endef
 
 .PHONY: ci-function ci-flow ci-early ci-checks
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
-    image check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
+    image power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
 FORCE:
 
@@ -174,6 +174,25 @@ handoff: $(GDS_STAMP)
 signoff: $(GDS_STAMP)
 	signoff run signoff/$(DESIGN).toml
 
+# Feed points for the static drop, as the power grid stage placed them. The sign-off configuration
+# includes a committed copy, which must match the grid that the flow builds.
+
+SOURCES_CONFIG := signoff/$(DESIGN).sources.toml
+power-sources: $(PDN_STAMP)
+	cp $(BUILD)/pdn/power_sources.toml $(SOURCES_CONFIG)
+
+check-sources: $(PDN_STAMP)
+	@if cmp -s $(SOURCES_CONFIG) $(BUILD)/pdn/power_sources.toml; then \
+	    echo "PASS sources: $(SOURCES_CONFIG) matches the grid"; else \
+	    echo "FAIL sources: $(SOURCES_CONFIG) differs from $(BUILD)/pdn/power_sources.toml (make power-sources)"; \
+	    exit 1; fi
+
+check-sources-bad: $(PDN_STAMP)
+	@if $(MAKE) --no-print-directory check-sources SOURCES_CONFIG=tests/cases/bad_sources.toml \
+	    > $(BUILD)/sources_bad.log 2>&1; then cat $(BUILD)/sources_bad.log; \
+	    echo "check-sources-bad: a moved feed point passed"; exit 1; \
+	    else echo "check-sources-bad: failed as expected"; fi
+
 # Picture of the placed layout
 
 IMAGE_STAMP := $(BUILD)/place/image_stamp
@@ -263,7 +282,7 @@ ci-flow: $(FINAL_STAMP)
 ci-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/ci-early
 
-ci-checks: check check-bad check-gds check-straps check-vt layout-checks-bad \
+ci-checks: check check-bad check-gds check-straps check-vt layout-checks-bad check-sources check-sources-bad \
     check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad
 
 clean:
