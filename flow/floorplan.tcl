@@ -1,4 +1,4 @@
-# Floorplan: outline, rows, tracks, macros, taps, channel blockages and pins
+# Floorplan: outline, rows, tracks, macros, channel blockages, pin keepouts, taps and pins
 
 source flow/settings.tcl
 
@@ -50,11 +50,6 @@ puts [format "floorplan: instances %.1f um2, core %.3f x %.3f um, utilization %.
 
 source flow/macros.tcl
 
-# Taps
-
-tapcell -distance $taps(distance) -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $taps(halo) -halo_width_y $taps(halo)
-
 # Channel blockages
 
 # Facing macro columns closer than max_channel get a soft blockage over the gap, so the placer keeps
@@ -75,12 +70,106 @@ foreach left [$block getInsts] {
         }
     }
 }
+set channel_boxes {}
 dict for {span ends} $channels {
     lassign $span left right
-    set blockage [odb::dbBlockage_create $block $left [tcl::mathfunc::min {*}$ends] $right [tcl::mathfunc::max {*}$ends]]
+    set box [list $left [tcl::mathfunc::min {*}$ends] $right [tcl::mathfunc::max {*}$ends]]
+    set blockage [odb::dbBlockage_create $block {*}$box]
     $blockage setSoft
+    lappend channel_boxes $box
 }
 puts "floorplan: [dict size $channels] channel blockages"
+
+# Pin keepouts
+
+# A hard blockage along every macro face with signal pins, where no channel blockage lies. Repair
+# buffers and the drivers of nets that cross a block otherwise crowd against the pins, and their
+# vias to M6 leave the router shorts at the pin face that it cannot move. Faces of a stack are
+# merged across the stack gap.
+set keepout_width [expr {round($macros(pin_keepout) * $dbu)}]
+set stack_gap [expr {round($macros(stack_gap) * $dbu)}]
+set faces {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] <= [$box xMin]} { set west 1 }
+        if {[$pin xMax] >= [$box xMax]} { set east 1 }
+    }
+    set height [list [$box yMin] [$box yMax]]
+    if {$west} { dict lappend faces [list [expr {[$box xMin] - $keepout_width}] [$box xMin]] $height }
+    if {$east} { dict lappend faces [list [$box xMax] [expr {[$box xMax] + $keepout_width}]] $height }
+}
+
+set keepouts {}
+dict for {span ranges} $faces {
+    lassign $span left right
+    set merged {}
+    foreach range [lsort -integer -index 0 $ranges] {
+        lassign $range bottom top
+        if {[llength $merged] && $bottom - [lindex $merged end 1] <= $stack_gap} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $top)}]
+        } else {
+            lappend merged $range
+        }
+    }
+
+    # Parts of the face that a channel blockage already covers are left to it.
+    foreach box $channel_boxes {
+        lassign $box channel_left channel_bottom channel_right channel_top
+        if {$channel_right <= $left || $channel_left >= $right} continue
+        set remaining {}
+        foreach range $merged {
+            lassign $range bottom top
+            if {$channel_bottom > $bottom} { lappend remaining [list $bottom [expr {min($top, $channel_bottom)}]] }
+            if {$channel_top < $top} { lappend remaining [list [expr {max($bottom, $channel_top)}] $top] }
+        }
+        set merged $remaining
+    }
+
+    foreach range $merged {
+        lassign $range bottom top
+        if {$top - $bottom < $keepout_width} continue
+        odb::dbBlockage_create $block $left $bottom $right $top
+        lappend keepouts [list $left $bottom $right $top]
+    }
+}
+puts "floorplan: [llength $keepouts] pin keepouts of $macros(pin_keepout) um"
+
+# Rows are cut at the keepouts before the taps go in, since the legalizer refuses fixed end caps
+# and taps under a hard blockage.
+foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMin] >= $right || [$box xMax] <= $left} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] x y
+        set row_right [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($left - $x) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $step
+        }
+        set east_x [expr {$x + (($right - $x + $step - 1) / $step) * $step}]
+        set east_sites [expr {($row_right - $east_x) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
+
+# Taps
+
+tapcell -distance $taps(distance) -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $taps(halo) -halo_width_y $taps(halo)
 
 # Pins
 
