@@ -89,14 +89,14 @@ $(SCAN_STAMP): $(PDN_STAMP) FORCE
 
 GLOBAL_PLACE_STAMP := $(BUILD)/place/global_stamp
 $(GLOBAL_PLACE_STAMP): $(SCAN_STAMP) FORCE
-	$(call stage,global_place,$(SCAN_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl,\
+	$(call stage,global_place,$(SCAN_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl,\
 	    $(PNR_RUN) flow/place.tcl)
 
 PLACE_STAMP := $(BUILD)/place/stamp
 place: $(PLACE_STAMP)
 $(PLACE_STAMP): $(GLOBAL_PLACE_STAMP) FORCE
-	$(call stage,place,$(GLOBAL_PLACE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place_repair.tcl,\
-	    $(PNR_RUN) flow/place_repair.tcl)
+	$(call stage,place,$(GLOBAL_PLACE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place_repair.tcl \
+	    flow/scan_enable_tree.tcl,$(PNR_RUN) flow/place_repair.tcl)
 
 CTS_STAMP := $(BUILD)/cts/stamp
 cts: $(CTS_STAMP)
@@ -170,9 +170,12 @@ handoff: $(GDS_STAMP)
 	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
-# Sign-off reads the final DEF and GDS named in its configuration.
+# Sign-off reads the final DEF and GDS named in its configuration. The project's own checks run
+# after it whatever its verdict, and either one failing fails the target.
+OWN_CHECKS := capture check check-gds check-straps check-vt check-sources checks
 signoff: $(GDS_STAMP)
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml; verdict=$$?; \
+	    $(MAKE) --no-print-directory -k $(OWN_CHECKS) && exit $$verdict
 
 # Feed points for the static drop, as the power grid stage placed them. The sign-off configuration
 # includes a committed copy, which must match the grid that the flow builds.
@@ -272,7 +275,7 @@ ci: ci-function ci-flow ci-early ci-checks equiv equiv-bad
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
 
-ci-flow: $(FINAL_STAMP)
+ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP)
 	$(PYTHON) scripts/pending_gate.py $(BUILD)/route/figures.txt $(BUILD)/eco/figures.txt \
 	    --require setup_wns_ps hold_wns_ps router_violations
 	@if $(PYTHON) scripts/pending_gate.py tests/cases/gate_bad_figures.txt --pending /dev/null \
@@ -289,5 +292,7 @@ clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts \
 	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks
 
+# The project's own checks judge the last layout of the flow.
+LAYOUT_DIR := $(BUILD)/final
 include tools/checks.mk
 include tools/equiv.mk

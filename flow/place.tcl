@@ -7,13 +7,14 @@ read_lef $kit(tech_lef)
 foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] { read_lef $lef }
 foreach lib [concat $kit(libs_slow) $kit(macro_libs)] { read_liberty $lib }
 read_db $build/place/scan_swap.odb
-# scan_en stays free here, so that repair sees the shift paths and buffers scan_en.
+# scan_en stays free here, so that repair sees the shift paths; its tree is built at placement repair.
 set ::flow_scan_timing 1
 read_sdc $func_sdc
 source $kit(rc)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 pad_cells
+source flow/regions.tcl
 
 # Scan chains
 
@@ -22,7 +23,14 @@ source flow/scan_stitch.tcl
 
 # Timing-driven placement
 
-global_placement -timing_driven -skip_initial_place -density $place(density) -random_seed $place(seed)
+# The placer keeps every cell of no region out of the regions, so buffers that this pass added
+# for the strips' nets would land in the middle. The pass therefore leaves the netlist alone, and
+# the regions are removed before repair, the clock tree and legalization, which may then put cells
+# anywhere.
+global_placement -timing_driven -skip_initial_place -density $place(density) -random_seed $place(seed) \
+    -keep_resize_below_overflow 0
+foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
+foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
 
 # Results
 

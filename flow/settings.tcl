@@ -27,12 +27,14 @@ set vt(guard_percent) 0.5
 # Floorplan
 
 # Utilization counts every instance, macros included, over the core. The outline is worked out from
-# the synthesized netlist unless core_width and core_height are set here to freeze it.
+# the synthesized netlist unless core_width and core_height are set here to freeze it. They hold the
+# core that 62% gave for the frozen RTL (38,313.8 um2 of instances), so later netlist changes no
+# longer move it.
 set floorplan(utilization) 0.62
 set floorplan(aspect) 2.0
 set floorplan(core_margin) 2.16
-set floorplan(core_width) ""
-set floorplan(core_height) ""
+set floorplan(core_width) 351.594
+set floorplan(core_height) 175.770
 
 # Macro columns, in um from the core edges. The pair and descriptor channels leave room for about
 # five hold buffers on each macro input.
@@ -43,6 +45,7 @@ set macros(pair_channel) 10.0
 set macros(desc_channel) 10.0
 set macros(max_channel) 14.0
 set macros(stack_gap) 0.072
+set macros(pin_keepout) 2.0
 
 set taps(distance) 25
 set taps(halo) 1.0
@@ -53,6 +56,8 @@ set pins(clock_window) 10.0
 
 # Power grid
 
+# M6 and M7 pitches are fractions of the feed tile, so the straps keep their place against the feed
+# points when the outline changes.
 set pdn(rail_width) 0.018
 set pdn(m5_width) 0.12
 set pdn(m5_spacing) 0.072
@@ -60,12 +65,15 @@ set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 0.3
 set pdn(m6_width) 0.288
 set pdn(m6_spacing) 0.096
-set pdn(m6_pitch) 5.4
-set pdn(m6_offset) 0.513
+set pdn(m6_per_tile) 6
 set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.224
-set pdn(m7_pitch) 10.8
-set pdn(m7_offset) 2.0
+set pdn(m7_per_tile) 4
+set pdn(m7_feed_pairs) 1
+set pdn(residual_m5_width) 0.12
+set pdn(residual_m5_spacing) 0.072
+set pdn(residual_m5_pitch) 1.08
+set pdn(residual_m5_offset) 0.3
 set pdn(cut_pitch_m6_m7) 0.08
 set pdn(max_track_share) 0.20
 set pdn(feed_tile) 40.0
@@ -78,6 +86,23 @@ set place(setup_margin) 0
 set place(max_utilization) 80
 set place(padded_cells) {OA33* AO33* OA222* AO222*}
 set place(padding) 1
+
+# Regions
+
+# Global placement holds the cells of the units named here in the strip outside their macro
+# block, and keeps all other cells out of it, so that the lanes and the bank read registers fill
+# the middle. The fetch unit is held west with the intake, because the middle has no room for it
+# at the placement density. The builder's retirement queue stays free, since it selects the lanes'
+# retire data, which then crosses the east block once, as the capture register's input. The
+# residual read register stays free too, so that it can sit with the lanes' merge logic. The AXI
+# slave sits with the control registers, whose read data is its own longest path. Nets wider than
+# fanout_limit do not count when logic is given a region.
+set regions(block_master) fakeram_256x128
+set regions(margin) 0.0
+set regions(fanout_limit) 32
+set regions(west) {u_intake u_residual_buffer u_policy_fetch g_stage[0]}
+set regions(east) {u_srh_builder u_control_regs u_axi_slave g_stage[1]}
+set regions(free) {u_srh_builder.queue* u_srh_builder.head_* u_srh_builder.push* u_residual_buffer.residual_q*}
 
 # Clock tree
 
@@ -116,7 +141,7 @@ set route(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 set eco(setup_margin) 0
 set eco(hold_margin) 2
-set eco(max_touched_share) 0.05
+set eco(max_touched_share) 0.0
 
 # Scan
 
@@ -125,3 +150,9 @@ set scan(reset_ports) {core_rst_n axi_rst_n}
 set scan(lockup_latch) DLLx1_ASAP7_75t_R
 set scan(port_gate) AND2x2_ASAP7_75t_R
 set scan(mode_port) scan_mode
+set scan(enable_port) scan_en
+set scan(enable_fanout) 24
+set scan(enable_span) 40.0
+set scan(enable_branches) 4
+set scan(enable_leaf_buffer) BUFx4f_ASAP7_75t_R
+set scan(enable_trunk_buffer) BUFx12f_ASAP7_75t_R
