@@ -12,6 +12,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 pad_cells
 
+# Scan enable tree
+
+source flow/scan_enable_tree.tcl
+
 # Limits
 
 estimate_parasitics -placement
