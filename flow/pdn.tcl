@@ -7,17 +7,6 @@ foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] { read_lef $lef }
 foreach lib [concat $kit(libs_slow) $kit(macro_libs)] { read_liberty $lib }
 read_db $build/floorplan/$design.odb
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-
-# Feed tiles
-
-set columns [expr {int(ceil([$core dx] / double($dbu) / $pdn(feed_tile)))}]
-set rows [expr {int(ceil([$core dy] / double($dbu) / $pdn(feed_tile)))}]
-set tile_w [expr {[$core dx] / double($dbu) / $columns}]
-set tile_h [expr {[$core dy] / double($dbu) / $rows}]
-
 # Supply nets
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -27,56 +16,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 
-# pdngen lays each strap set from the core edge as VSS centred on the offset, then VDD one width
-# plus spacing further on. The offsets below put a VDD strap on the centre line of every feed tile.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -spacing $pdn(m5_spacing) \
     -pitch $pdn(m5_pitch) -offset $pdn(m5_offset)
-
-# A VDD strap on M6 crosses each feed point, so the feed current drops to M6 where it enters.
-set m6_pitch [expr {$tile_h / $pdn(m6_per_tile)}]
-set m6_step [expr {$pdn(m6_width) + $pdn(m6_spacing)}]
 add_pdn_stripe -grid core -layer M6 -width $pdn(m6_width) -spacing $pdn(m6_spacing) \
-    -pitch $m6_pitch -offset [expr {fmod($tile_h / 2 - $m6_step, $m6_pitch)}]
-
-# Each feed point enters one M7 strap, so the feed columns get pdn(m7_feed_pairs) more strap pairs
-# on either side, which share the feed current through every M6 crossing.
-set m7_pitch [expr {$tile_w / $pdn(m7_per_tile)}]
-set m7_step [expr {$pdn(m7_width) + $pdn(m7_spacing)}]
-set m7_centre [expr {$tile_w / 2 - $m7_step}]
+    -pitch $pdn(m6_pitch) -offset $pdn(m6_offset)
 add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing $pdn(m7_spacing) \
-    -pitch $m7_pitch -offset [expr {fmod($m7_centre, $m7_pitch)}] -snap_to_grid
-for {set pair 1} {$pair <= $pdn(m7_feed_pairs)} {incr pair} {
-    foreach side {-1 1} {
-        add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing $pdn(m7_spacing) \
-            -pitch $tile_w -offset [expr {$m7_centre + $side * $pair * 2 * $m7_step}] -snap_to_grid
-    }
-}
-
+    -pitch $pdn(m7_pitch) -offset $pdn(m7_offset) -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen packs the V6 cuts 34 nm apart where the rule asks for 45, so the cut pitch is set here.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $pdn(cut_pitch_m6_m7) $pdn(cut_pitch_m6_m7)]
 
-# Residual buffer grid
-
-# The residual slices draw about 9 mW each on 8.4 x 33.6 um. The sign-off solver takes a macro's
-# current from the middle of each M4 supply stripe, so dense M5 straps keep that path short and
-# give every M6 strap over the slice many V5 drops. Its halo is half the other macros' because with
-# 1 um the straps' ends crowd out the stacked vias of the first rail above the column, and that rail
-# is left without a via up.
-define_pdn_grid -name residual -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid residual -layer M5 -width $pdn(residual_m5_width) -spacing $pdn(residual_m5_spacing) \
-    -pitch $pdn(residual_m5_pitch) -offset $pdn(residual_m5_offset)
-add_pdn_connect -grid residual -layers {M4 M5}
-add_pdn_connect -grid residual -layers {M5 M6}
-
 # Macro grid
 
-# The other macros' supply stripes run across them on M4; the core's M5 straps drop onto them.
+# The macros' supply stripes run across them on M4; the core's M5 straps drop onto them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
@@ -86,6 +43,9 @@ pdngen
 
 # A track counts as taken when a minimum-width wire on it would come closer to a strap than the
 # layer's spacing.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set report [open $build/pdn/pdn.rpt w]
 foreach layer_name {M6 M7} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -138,6 +98,10 @@ foreach layer_name {M6 M7} {
 set m7 [[ord::get_db_tech] findLayer M7]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
+set columns [expr {int(ceil([$core dx] / double($dbu) / $pdn(feed_tile)))}]
+set rows [expr {int(ceil([$core dy] / double($dbu) / $pdn(feed_tile)))}]
+set tile_w [expr {[$core dx] / double($dbu) / $columns}]
+set tile_h [expr {[$core dy] / double($dbu) / $rows}]
 set feeds {}
 foreach net_name {VDD VSS} {
     set straps {}
