@@ -89,7 +89,7 @@ $(SCAN_STAMP): $(PDN_STAMP) FORCE
 
 GLOBAL_PLACE_STAMP := $(BUILD)/place/global_stamp
 $(GLOBAL_PLACE_STAMP): $(SCAN_STAMP) FORCE
-	$(call stage,global_place,$(SCAN_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl,\
+	$(call stage,global_place,$(SCAN_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl,\
 	    $(PNR_RUN) flow/place.tcl)
 
 PLACE_STAMP := $(BUILD)/place/stamp
@@ -273,7 +273,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ci: ci-function ci-flow ci-early ci-checks equiv equiv-bad
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 
 ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP)
 	$(PYTHON) scripts/pending_gate.py $(BUILD)/route/figures.txt $(BUILD)/eco/figures.txt \

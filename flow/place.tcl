@@ -14,7 +14,6 @@ source $kit(rc)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 pad_cells
-source flow/regions.tcl
 
 # Scan chains
 
@@ -23,14 +22,7 @@ source flow/scan_stitch.tcl
 
 # Timing-driven placement
 
-# The placer keeps every cell of no region out of the regions, so buffers that this pass added
-# for the strips' nets would land in the middle. The pass therefore leaves the netlist alone, and
-# the regions are removed before repair, the clock tree and legalization, which may then put cells
-# anywhere.
-global_placement -timing_driven -skip_initial_place -density $place(density) -random_seed $place(seed) \
-    -keep_resize_below_overflow 0
-foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
-foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
+global_placement -timing_driven -skip_initial_place -density $place(density) -random_seed $place(seed)
 
 # Results
 

@@ -56,8 +56,6 @@ set pins(clock_window) 10.0
 
 # Power grid
 
-# M6 and M7 pitches are fractions of the feed tile, so the straps keep their place against the feed
-# points when the outline changes.
 set pdn(rail_width) 0.018
 set pdn(m5_width) 0.12
 set pdn(m5_spacing) 0.072
@@ -65,15 +63,12 @@ set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 0.3
 set pdn(m6_width) 0.288
 set pdn(m6_spacing) 0.096
-set pdn(m6_per_tile) 6
+set pdn(m6_pitch) 5.4
+set pdn(m6_offset) 0.513
 set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.224
-set pdn(m7_per_tile) 4
-set pdn(m7_feed_pairs) 1
-set pdn(residual_m5_width) 0.12
-set pdn(residual_m5_spacing) 0.072
-set pdn(residual_m5_pitch) 1.08
-set pdn(residual_m5_offset) 0.3
+set pdn(m7_pitch) 10.8
+set pdn(m7_offset) 2.0
 set pdn(cut_pitch_m6_m7) 0.08
 set pdn(max_track_share) 0.20
 set pdn(feed_tile) 40.0
@@ -86,23 +81,6 @@ set place(setup_margin) 0
 set place(max_utilization) 80
 set place(padded_cells) {OA33* AO33* OA222* AO222*}
 set place(padding) 1
-
-# Regions
-
-# Global placement holds the cells of the units named here in the strip outside their macro
-# block, and keeps all other cells out of it, so that the lanes and the bank read registers fill
-# the middle. The fetch unit is held west with the intake, because the middle has no room for it
-# at the placement density. The builder's retirement queue stays free, since it selects the lanes'
-# retire data, which then crosses the east block once, as the capture register's input. The
-# residual read register stays free too, so that it can sit with the lanes' merge logic. The AXI
-# slave sits with the control registers, whose read data is its own longest path. Nets wider than
-# fanout_limit do not count when logic is given a region.
-set regions(block_master) fakeram_256x128
-set regions(margin) 0.0
-set regions(fanout_limit) 32
-set regions(west) {u_intake u_residual_buffer u_policy_fetch g_stage[0]}
-set regions(east) {u_srh_builder u_control_regs u_axi_slave g_stage[1]}
-set regions(free) {u_srh_builder.queue* u_srh_builder.head_* u_srh_builder.push* u_residual_buffer.residual_q*}
 
 # Clock tree
 
