@@ -77,7 +77,8 @@ proc drive_group {group master name} {
     }]] 0]
     lassign $nearest distance x y
 
-    set buffer [odb::dbInst_create $block $master $name]
+    # The buffer and its net must not share a name, or the Verilog netlist cannot be read back.
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
