@@ -83,7 +83,8 @@ check-xprop-bad:
 # Scan shift
 
 SCAN_DIR = $(CHECKS_DIR)/scan
-SCAN_MAP = $(LAYOUT_DIR)/scan_chains.rpt
+# The chains are stitched at placement, and later stages add buffers but keep their order.
+SCAN_MAP = $(BUILD)/place/scan_chains.rpt
 
 # $(1): folder with the cell models, $(2): netlist, $(3): chain map
 define scan_run
