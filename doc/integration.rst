@@ -60,6 +60,14 @@ the block both ways), and the descriptor budget a channel to the rewrite engine
 (345 ps). AXI4-Lite has 690 ps outside the block both ways on ``axi_clk``.
 Inputs are assumed driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF.
 
+Timing
+------
+
+The block is flat, with one level and no partitions. Its sign-off timing, with
+extracted parasitics at SS, TT and FF in both modes, is therefore also the flat
+timing that a hierarchy would need across its levels. The timing views of the
+hand-off are written one corner per session.
+
 Clocks
 ------
 

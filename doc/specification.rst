@@ -327,11 +327,11 @@ Floorplan
 ---------
 
 The outline follows from synthesis: the instance area, macros included, at 62%
-utilization of the core, as a rectangle of aspect 2:1. At two lanes the
-synthesized netlist has 38,635 um2 of instances (27,530 of them macros), which
-gives a core of 352.89 x 176.58 um and a die of 357.21 x 180.90 um (run
-place-l2a). The floorplan script derives this on every run, so the figures
-move with the netlist until the outline is frozen.
+utilization of the core, as a rectangle of aspect 2:1. The frozen RTL
+synthesizes to 38,313.8 um2 of instances (27,530 of them macros), which gives a
+core of 351.594 x 175.770 um and, with a margin of 2.16 um on each side, a die
+of 355.914 x 180.090 um (64,097 um2). The floorplan settings now hold this
+outline, so it no longer moves with the netlist.
 
 Data flows from west to east, and the heavy traffic is horizontal. Only M6
 crosses a macro horizontally, because the macros block M1 to M4 and M5 and M7
@@ -396,7 +396,15 @@ buffer moves to the middle, so that the intake's write data crosses instead of
 the read data, or the blocks move outward.
 
 Channels between macros get soft placement blockages that leave room for hold
-buffers (about five on each macro input) but not for logic.
+buffers (about five on each macro input) but not for logic. Every other macro
+face with signal pins gets a 2 um hard keepout, because repair buffers and the
+drivers of nets that cross a block otherwise crowd against the pins, and their
+vias left the router shorts there that it could not move.
+
+Global placement places the units freely between the blocks. Holding each
+unit on its own side of the blocks with placement regions improved timing on
+global routes but not after detailed routing, and crowded the router in the
+middle, so the flow has none (see the run records).
 
 Power grid
 ----------
@@ -407,9 +415,11 @@ them. The grid has rails on M1 and M2, straps on M5 (0.12 um every 5.4 um), M6
 (0.288 um every 5.4 um) and M7 (0.544 um every 10.8 um). M6 and M7 straps take
 14.4% and 10.8% of their tracks, under the 20% limit. The macros join the grid
 from the M5 straps over their M4 pins. Power enters at M7 feed points, one per
-net in each tile of a 9 x 5 grid (39.2 x 35.3 um), which is at most 40 x 40 um.
+net in each tile of a 9 x 5 grid (39.1 x 35.2 um), which is at most 40 x 40 um.
 The static drop limit of 3% is the block's whole budget, since the block is
-flat.
+flat. The drop misses it at the residual macros, which sign-off charges with
+about 9 mW each in a column 8.4 um wide (see the run records and the open
+items).
 
 Clock structure
 ---------------
@@ -432,3 +442,16 @@ clock's flops to the other's). Both ends of every chain are gated by
 ``scan_mode``, so the scan ports are constant in functional mode. The inferred
 clock gates take ``scan_en`` as their test enable. The reset synchronizers stay
 out of the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit ba545bd (six contexts a lane at
+every size). Later commits changed the bench, the flow and the documents only.
+The first full pass to GDS and sign-off asked for no further RTL change. Its
+setup misses lie on wires that cross the macro columns and on the ``out_ready``
+fan-out, which the 19-cycle budget leaves no stage to register, and its other
+failures are in the layout and the power grid. From now on an RTL change needs
+a reason from a report, a review or a failing test. The outline that 62%
+starting utilization gives for the frozen RTL is the one given under
+Floorplan: die 355.914 x 180.090 um (64,097 um2).

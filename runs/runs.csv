@@ -10,3 +10,11 @@ full-cc5bf07-route,2026-12-22,cc5bf07,2,detailed route,-456.3,-112160,-8.2,0,90,
 full-cc5bf07-eco,2026-12-22,cc5bf07,2,eco,-330.5,-135995,-7.2,,26683,61066,89865,64097,ECO re-route broke the routed database
 ci-a182621-route,2026-12-22,a182621,2,detailed route,-208.8,-40267,4.6,0,11566,61066,89586,64097,clean checkout as CI runs it; repair after global routing
 ci-a182621-eco,2026-12-22,a182621,2,eco,-101.2,-17046,2.4,,86,61066,91343,64097,clean checkout as CI runs it; last database of the flow
+regions-gr,2026-12-23,ce7b3c8,2,global route,-275.3,-26300,6.0,0,,60670,87897,64097,unit regions in global placement (placement to global route only); before repair -589.6 ps
+keepouts-4t,2026-12-23,ce7b3c8,2,eco,-136.7,-92759,6.8,0,0,60670,,64097,pin keepouts and every net routed again in the ECO; four threads; sign-off routing check clean
+grid-4t,2026-12-23,183f891,2,eco,-130.0,,-5.0,0,1079,60670,89410,64097,grid aligned with the feed points; sign-off static drop 5.95% VDD and 6.55% VSS; four threads
+int-b85c4aa,2026-12-23,b85c4aa,2,eco,-299.6,-37495,3.5,0,752,60670,94177,64097,regions and new grid with keepouts and the scan enable tree; routed -254.1 ps with 660 violations
+int-d,2026-12-23,b85c4aa,2,eco,-193.7,-19524,6.9,0,1126,60670,92388,64097,as int-b85c4aa with the first grid; routed -194.1 ps with 542 violations
+int-f,2026-12-23,b51c0c4,2,detailed route,-188.4,-60819,1.9,0,0,60670,89741,64097,no regions and the first grid; the ECO reached -139.9 ps with 405 violations and was not kept
+ci-2a160a2,2026-12-23,2a160a2,2,detailed route,-188.4,-60819,1.9,0,0,60670,89741,64097,clean checkout as CI runs it; same layout as int-f; the ECO's route was not kept
+signoff-e54b1b2,2026-12-23,e54b1b2,2,sign-off,-197.4,-40790,-1.8,0,0,60670,89741,64097,whole sign-off of the CI layout: SIGNOFF FAIL on electrical (142 slew pins) and IR drop (7.29% and 7.47%); LVS and DRC pass
