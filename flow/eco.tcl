@@ -83,18 +83,8 @@ write_def $build/eco/$design.def
 # An ECO whose route leaves more router violations than the routed database had is not taken, and
 # the routed database goes on unchanged: the violations turn into shorts and spacing faults at
 # sign-off, while the slack that the ECO gains does not close the clock either.
-proc violations_in {drc_file} {
-    set count 0
-    set file [open $drc_file]
-    while {[gets $file line] >= 0} {
-        if {[string match "violation type:*" $line]} { incr count }
-    }
-    close $file
-    return $count
-}
-
-set routed [violations_in $build/route/drc.rpt]
-set repaired [violations_in $build/eco/drc.rpt]
+set routed [count_violations $build/route/drc.rpt]
+set repaired [count_violations $build/eco/drc.rpt]
 if {$repaired > $routed} {
     puts "eco: $repaired router violations against $routed after routing, so the routed database is kept"
     foreach name [list $design.odb $design.def drc.rpt timing.rpt area.rpt route.rpt] {
