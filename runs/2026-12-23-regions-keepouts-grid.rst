@@ -198,7 +198,7 @@ Whole sign-off of the chosen flow
 CI built the layout of commit e54b1b2 from a clean checkout (run ci-2a160a2,
 whose only later change is the scan check's chain map, and whose layout is
 identical to run int-f), and the whole sign-off ran on it (run
-signoff-e54b1b2). The verdict is SIGNOFF FAIL, on electrical and IR drop, with
+signoff-e54b1b2). The verdict is SIGNOFF FAIL, on electrical, IR drop and the record, with
 slack open (excerpts, long lines cut):
 
 .. code-block:: text
@@ -220,8 +220,12 @@ slack open (excerpts, long lines cut):
    FAIL  routing      6 of 7 items passed
            fail pending/*: nothing fails under the pending row waterfall_bsid:routing: remove the row
 
-Structure, crossings, equiv, rtl, gatesim (22 of 22), coverage, mutants, grid,
-macros, parasitics, corners, power, placement and the function checks pass.
+Structure, crossings, equiv, rtl, gatesim (22 of 22), coverage (99.6% of
+lines, 99.5% of branches), mutants (28 of 30, 16 of 20 in control logic), grid,
+macros, parasitics, corners, power, placement, clocks, sdc, exceptions,
+constrained, goals and the function checks pass. The record check failed
+because no ``runs/signoff.csv`` exists yet; the run was made without
+``--record``.
 The routing check's one failing item was the stale pending row for router
 violations, which is now removed.
 

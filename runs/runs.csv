@@ -17,4 +17,4 @@ int-b85c4aa,2026-12-23,b85c4aa,2,eco,-299.6,-37495,3.5,0,752,60670,94177,64097,r
 int-d,2026-12-23,b85c4aa,2,eco,-193.7,-19524,6.9,0,1126,60670,92388,64097,as int-b85c4aa with the first grid; routed -194.1 ps with 542 violations
 int-f,2026-12-23,b51c0c4,2,detailed route,-188.4,-60819,1.9,0,0,60670,89741,64097,no regions and the first grid; the ECO reached -139.9 ps with 405 violations and was not kept
 ci-2a160a2,2026-12-23,2a160a2,2,detailed route,-188.4,-60819,1.9,0,0,60670,89741,64097,clean checkout as CI runs it; same layout as int-f; the ECO's route was not kept
-signoff-e54b1b2,2026-12-23,e54b1b2,2,sign-off,-197.4,-40790,-1.8,0,0,60670,89741,64097,whole sign-off of the CI layout: SIGNOFF FAIL on electrical (142 slew pins) and IR drop (7.29% and 7.47%); LVS and DRC pass
+signoff-e54b1b2,2026-12-23,e54b1b2,2,sign-off,-197.4,-40790,-1.8,0,0,60670,89741,64097,whole sign-off of the CI layout: SIGNOFF FAIL on electrical (142 slew pins) and IR drop (7.29% and 7.47%) and the missing record; LVS and DRC pass
