@@ -346,13 +346,14 @@ are vertical.
      - ``in_`` pins, intake, the eight residual slices in two columns of four,
        read pins toward the middle
    * - west macro block
-     - banks 0 and 1, 60 um from the west core edge: each bank a back-to-back
+     - banks 0 and 1, 45 um from the west core edge: each bank a back-to-back
        pair of list columns two macros high (168 um), flush with the south
        edge, the pairs 10 um apart
    * - middle
      - the four descriptor macros beside the blocks' inner faces (10 um
-       channel), lanes, fetch unit, control port, clock roots; AXI4-Lite and
-       scan pins above it on the north edge
+       channel), 54 um between the descriptor columns; lanes, fetch unit,
+       control port, clock roots; AXI4-Lite and scan pins above it on the
+       north edge
    * - east macro block
      - banks 2 and 3, mirrored
    * - east strip
@@ -400,6 +401,15 @@ buffers (about five on each macro input) but not for logic. Every other macro
 face with signal pins gets a 2 um hard keepout, because repair buffers and the
 drivers of nets that cross a block otherwise crowd against the pins, and their
 vias left the router shorts there that it could not move.
+
+The blocks stand 45 um from the core edges rather than the 60 um of the first
+floorplan. At 60 um only 24 um were left between the descriptor columns, and
+the placer put about 60% of the lanes' context registers (2,688 a lane) in the
+east strip, beside the builder that reads them, while the merge logic that
+writes them stayed in the middle. Every merge then crossed the east block on
+M6, and the lanes' merge was the worst setup group after routing. The strips
+are 45 um wide now, which still holds the intake and the residual buffer in
+the west and the builder and control registers in the east.
 
 Global placement places the units freely between the blocks. Holding each
 unit on its own side of the blocks with placement regions improved timing on

@@ -37,10 +37,12 @@ set floorplan(core_width) 351.594
 set floorplan(core_height) 175.770
 
 # Macro columns, in um from the core edges. The pair and descriptor channels leave room for about
-# five hold buffers on each macro input.
+# five hold buffers on each macro input. The blocks stand 45 um in, which leaves 54 um between the
+# descriptor columns for the lanes. At 60 um that gap was 24 um, and most of the lanes' context
+# registers went to the east strip, so that every merge crossed the east block.
 set macros(residual_inset) 15.0
 set macros(residual_channel) 10.0
-set macros(bank_inset) 60.0
+set macros(bank_inset) 45.0
 set macros(pair_channel) 10.0
 set macros(desc_channel) 10.0
 set macros(max_channel) 14.0
