@@ -171,10 +171,12 @@ handoff: $(GDS_STAMP)
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Sign-off reads the final DEF and GDS named in its configuration. The project's own checks run
-# after it whatever its verdict, and either one failing fails the target.
+# after it whatever its verdict, and either one failing fails the target. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, which must then be committed.
 OWN_CHECKS := capture check check-gds check-straps check-vt check-sources checks
+SIGNOFF_FLAGS ?=
 signoff: $(GDS_STAMP)
-	signoff run signoff/$(DESIGN).toml; verdict=$$?; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); verdict=$$?; \
 	    $(MAKE) --no-print-directory -k $(OWN_CHECKS) && exit $$verdict
 
 # Feed points for the static drop, as the power grid stage placed them. The sign-off configuration
