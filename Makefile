@@ -269,7 +269,7 @@ layout-checks-bad: check-gds-bad check-straps-bad check-vt-bad
 
 # Continuous integration: the function checks of sign-off, the flow through routing and the final
 # netlist, the early sign-off of the placed design, the layout and scan checks, the gate on slack and
-# router violations, and the equivalence of the last netlist. Each own check also runs on its bad input.
+# router violations of the last database (after the routed ECO), and the equivalence of the last netlist. Each own check also runs on its bad input.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 ci: ci-function ci-flow ci-early ci-checks equiv equiv-bad
@@ -278,7 +278,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 
 ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP)
-	$(PYTHON) scripts/pending_gate.py $(BUILD)/route/figures.txt $(BUILD)/eco/figures.txt \
+	$(PYTHON) scripts/pending_gate.py $(BUILD)/eco/figures.txt \
 	    --require setup_wns_ps hold_wns_ps router_violations
 	@if $(PYTHON) scripts/pending_gate.py tests/cases/gate_bad_figures.txt --pending /dev/null \
 	    > $(BUILD)/gate_bad.log 2>&1; then cat $(BUILD)/gate_bad.log; \

@@ -1,6 +1,8 @@
 # Sign-off configuration of waterfall_bsid, flat, on the seven-metal stack
 include = ["signoff/waterfall_bsid.limits.toml", "signoff/waterfall_bsid.sources.toml"]
 design = "design.json"
+# The shift-mode constraint audit at SS ran past the default time-out on the whole run (90,000 cells).
+patience = 3
 
 # axi_clk is core_clk divided by two outside the block, so the two keep a fixed phase. Their paths
 # are timed as synchronous, against the arrival window that the constraints give axi_clk.
