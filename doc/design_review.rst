@@ -169,49 +169,49 @@ check) and in the four-state simulator.
      - run
    * - DR-1
      - ``workload`` passes with 0.500 headers a cycle at two lanes (throughput ratio 1.0); ``order`` passes
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - DR-2
      - the lane's assertion never fired in ``order`` and ``random``
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - DR-3
      - ``stitch`` and ``drops`` pass
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - DR-4
      - ``stitch`` passes
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - DR-5
-     - global routing has no overflow on any layer; M6 is the busiest at 51.4%, as the cut table predicts
-     - ci-2a160a2
+     - global routing has no overflow on any layer; M6 is the busiest at 46.9%, as the cut table predicts
+     - fp45-gr
    * - DR-6
      - no overflow at the channel mouths; the floorplan check passes (orientation, channel blockages)
-     - ci-2a160a2
+     - fp45-gr
    * - DR-7
      - ``reset_core``, ``reset_axi`` and ``reset_both`` pass
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - DR-8
      - ``drops`` and ``reset_core`` pass; gate-level simulation passes 22 of 22 runs from random and all-ones starts; the four-state check finds no unknown control output after reset
-     - signoff-e54b1b2, ci-2a160a2
+     - signoff-a2050d4
    * - DR-9
-     - the crossings are timed as synchronous against the window; hold is met at SS, TT and FF in ``func`` (except -1.8 ps on one scan input at FF); the worst axi/core paths keep +3.1 ps of setup at SS
-     - signoff-e54b1b2
+     - the crossings are timed as synchronous against the window; setup and hold are met at SS, TT and FF in ``func`` (worst hold +4.1 ps at FF)
+     - signoff-a2050d4
    * - DR-10
-     - 89,741 cells placed, 9.4% over 82,000
-     - ci-2a160a2
+     - 90,648 cells placed, 10.5% over 82,000
+     - fp45-eco
    * - DR-11
-     - the sizing record gives the counts at four, three and two lanes; after the first full pass 89,741 placed at two lanes
-     - ci-2a160a2
+     - the sizing record gives the counts at four, three and two lanes; after the first full pass 90,648 placed at two lanes
+     - fp45-eco
    * - DR-12
      - ``workload`` passes at 0.500 headers a cycle
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - R2-1
      - ``order`` passes
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - R2-2
      - ``stitch`` passes
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - R2-3
      - ``reset_core`` passes
-     - signoff-e54b1b2 bench
+     - signoff-a2050d4 bench
    * - R2-4
-     - setup +629.4 and +661.8 ps, hold +26.2 and +1.9 ps at SS and FF
-     - ci-2a160a2 capture
+     - setup +548.3 and +625.0 ps, hold +27.8 and +9.2 ps at SS and FF
+     - fp45-eco capture

@@ -459,9 +459,9 @@ RTL freeze
 The RTL is frozen as it stands since commit ba545bd (six contexts a lane at
 every size). Later commits changed the bench, the flow and the documents only.
 The first full pass to GDS and sign-off asked for no further RTL change. Its
-setup misses lie on wires that cross the macro columns and on the ``out_ready``
-fan-out, which the 19-cycle budget leaves no stage to register, and its other
-failures are in the layout and the power grid. From now on an RTL change needs
+setup misses lay on wires that crossed the macro columns, and they closed in
+the floorplan, without an RTL change, once the blocks moved outward. The
+static drop left open is a matter of the power grid. From now on an RTL change needs
 a reason from a report, a review or a failing test. The outline that 62%
 starting utilization gives for the frozen RTL is the one given under
 Floorplan: die 355.914 x 180.090 um (64,097 um2).

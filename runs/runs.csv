@@ -18,3 +18,7 @@ int-d,2026-12-23,b85c4aa,2,eco,-193.7,-19524,6.9,0,1126,60670,92388,64097,as int
 int-f,2026-12-23,b51c0c4,2,detailed route,-188.4,-60819,1.9,0,0,60670,89741,64097,no regions and the first grid; the ECO reached -139.9 ps with 405 violations and was not kept
 ci-2a160a2,2026-12-23,2a160a2,2,detailed route,-188.4,-60819,1.9,0,0,60670,89741,64097,clean checkout as CI runs it; same layout as int-f; the ECO's route was not kept
 signoff-e54b1b2,2026-12-23,e54b1b2,2,sign-off,-197.4,-40790,-1.8,0,0,60670,89741,64097,whole sign-off of the CI layout: SIGNOFF FAIL on electrical (142 slew pins) and IR drop (7.29% and 7.47%) and the missing record; LVS and DRC pass
+rebuild-cec3ee4,2026-12-23,cec3ee4,2,detailed route,-188.4,-60819,1.9,0,0,60670,89741,64097,clean rebuild at eight threads; same figures as int-f
+fp45-gr,2026-12-23,a2050d4,2,global route,-40.7,-399,-8.6,0,,60670,90488,64097,macro blocks 45 um from the core edges; before repair -117.4 ps
+fp45-eco,2026-12-23,a2050d4,2,eco,9.9,0,9.2,0,0,60670,90648,64097,routed +12.2 ps and hold -12.9 ps; the ECO re-routed every net clean and is kept
+signoff-a2050d4,2026-12-23,a2050d4,2,sign-off,11.8,0,4.1,0,0,60670,90648,64097,whole sign-off with --record: slack and electrical pass; IR drop 7.28% and 7.30% open; shift-mode constraint audit timed out
