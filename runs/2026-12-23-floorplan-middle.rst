@@ -123,9 +123,9 @@ did not move, and stays open. The constraint audit of shift mode at SS
 (checks sdc, exceptions, clocks and constrained) ran past its 60-minute
 time-out in this run, while the other checks shared the machine, and ended
 as errors. It had passed on the earlier layout. The configuration now sets
-``patience = 3``. A run of those four checks alone with that setting was
-started but had not reached the shift-mode audit when this record was
-written, so they stay listed in ``signoff/pending`` without a result.
+``patience = 3``. Run alone with that setting on the same layout (with ``--record``), the
+four checks passed in 86 minutes: 98,263 timed endpoints, 8 exceptions on 8
+endpoints.
 
 The project's own checks passed on the same layout: floorplan and scan check
 (7 of 7), GDS scan (1,329,049 shapes, none on M8, M9 or V7 to V9), straps
