@@ -439,7 +439,8 @@ write to a read-only register completes with OKAY and changes nothing.
      - ``STATUS``
      - RO
      - bit 0 ``clearing`` (the post-reset clear of the policy store is running),
-       bit 1 ``commit_busy``, bits 10:8 ``LANES``
+       bit 1 ``commit_busy`` (a ``POLICY_COMMIT`` write has reached the core and its bank
+       write is not done yet), bits 10:8 ``LANES``; bits 7:2 and 31:11 read zero
    * - 0x0008
      - ``BSID_PREFIX``
      - RW
