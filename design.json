@@ -71,9 +71,10 @@
       "+test=order",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_core +random_start +verilator+rand+reset+2",
+      "+test=reset_axi +random_start +verilator+rand+reset+2",
+      "+test=reset_both +random_start +verilator+rand+reset+2",
+      "+test=reset_transfer +random_start +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

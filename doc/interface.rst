@@ -503,7 +503,9 @@ waits at most until the reads in flight to its bank are done, because no new
 first read to that bank is granted while it waits.
 
 Commits are held off during the post-reset clear. A commit written then
-completes after the clear.
+completes after the clear. A ``POLICY_COMMIT`` write that an AXI reset cuts off
+after the slave has passed it on still commits (see `A transfer across a
+reset`_).
 
 Resets
 ------
@@ -543,13 +545,77 @@ stays low and commits are held off until the clear ends. Policies and counters
 do not survive a core reset.
 
 From the request until two ``axi_clk`` edges after the core leaves reset, the
-AXI slave accepts no new request. A request that it had accepted before
-completes with SLVERR, and a read returns zero. Such a write is lost, since
-the core reset clears every register anyway.
+AXI slave accepts no new request: the first request after a core reset is taken
+at the second ``axi_clk`` edge after the core leaves reset. A request that it had
+accepted before completes with SLVERR, and a read returns zero. Such a write is
+lost, since the core reset clears every register anyway.
 
 An AXI reset alone leaves the datapath running and the registers as they are. A
-request that was in progress is abandoned without a response, and the slave
-accepts new requests two ``axi_clk`` edges after ``axi_rst_n`` rises.
+request that was in progress is abandoned without a response. The control port
+leaves reset on the 2nd ``axi_clk`` edge after ``axi_rst_n`` rises, counted as
+for the fall, and takes the first new request at the second ``axi_clk`` edge
+after that.
+
+A transfer across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave passes a request to the core at the ``axi_clk`` edge after its last
+request handshake (AW and W for a write, AR for a read). Two edges decide what
+becomes of a request that a reset meets:
+
+- the *notice edge* of a core reset, the first ``axi_clk`` edge after the reset
+  request (the edge at which the readies fall, see above);
+- the *entry edge* of an AXI reset, the 2nd ``axi_clk`` edge after ``axi_rst_n``
+  falls, after which the control port drives no ready and no valid.
+
+A core reset alone answers every request accepted up to its notice edge. A
+response already offered at the notice edge (``s_axi_bvalid`` or
+``s_axi_rvalid`` high there) completes as offered, OKAY and with the data read.
+Any other is SLVERR with zero data, raised at the notice edge, or at the edge
+after the request handshake if that handshake is at the notice edge itself. No
+effect of the request survives: the core reset clears every register and
+counter, and the post-reset clear empties every policy row, a row that the
+commit had written included.
+
+An AXI reset alone completes a response whose handshake is at or before its entry
+edge; any other request gets no response. A write that the slave passed on at or
+before the entry edge takes effect in full all the same: the register is
+written, and a ``POLICY_COMMIT`` commits the whole staged policy to the row that
+``POLICY_INDEX`` names. That commit is in progress until its bank write, like any
+other: it waits for the post-reset clear if one is running, ``commit_busy`` is
+set, and writes to ``STAGE`` and ``POLICY_INDEX`` wait for it. A write passed on
+after the entry edge has no effect, so a policy is written whole or not at all. A
+read has no effect either way.
+
+When both pins fall in the same cycle, the notice edge is the entry edge. A
+response offered before it completes there as offered; any other request gets
+no response, and no effect survives the core reset. The first new request is
+taken at the later of the two edges given above.
+
+The testbench run ``reset_transfer`` applies these rules on an idle block with
+``s_axi_bready`` and ``s_axi_rready`` high. There a ``POLICY_COMMIT`` write is
+answered at the 5th ``axi_clk`` edge after its handshake (10 ``core_clk``
+cycles) and a read of ``CNT_ACCEPTED`` at the 4th (8 cycles). With the pins
+falling at minimum length in cycle ``k``, counted in ``core_clk`` cycles from the
+handshake edge (``k`` = 0: the first edge at which the synchronizer sees the pin
+low is the handshake edge), the rules give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``POLICY_COMMIT`` write
+     - read of ``CNT_ACCEPTED``
+   * - ``core_rst_n`` alone
+     - SLVERR for ``k`` up to 6, OKAY from 7; the row is empty after the clear
+     - SLVERR and zero for ``k`` up to 4, OKAY with the count from 5
+   * - ``axi_rst_n`` alone
+     - no response for ``k`` up to 6, OKAY from 7; the new policy is in the row
+       from ``k`` = -1, the old one stays at ``k`` = -2
+     - no response for ``k`` up to 4, OKAY with the count from 5
+   * - both
+     - no response for ``k`` up to 6, OKAY from 7; the row is empty after the clear
+     - no response for ``k`` up to 4, OKAY with the count from 5
 
 A header or a descriptor in flight when the core enters reset is lost. The
 upstream and the rewrite engine must reset with the block or discard their side
