@@ -42,7 +42,7 @@ endef
 
 .PHONY: ci-function ci-flow ci-early ci-checks
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
-    image power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
+    image floorplan-image power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
 FORCE:
 
@@ -206,6 +206,12 @@ $(IMAGE_STAMP): $(PLACE_STAMP) FORCE
 	$(call stage,image,$(PLACE_STAMP) scripts/layout_image.tcl,\
 	    LAYOUT_DEF=$(BUILD)/place/$(DESIGN).def LAYOUT_PNG=$(BUILD)/place/$(DESIGN).png \
 	    $(IMAGE_RUN) scripts/layout_image.tcl)
+
+# Floorplan picture of a layout DEF: macros, cells coloured by unit and pins by edge
+
+FLOORPLAN_DEF ?= $(BUILD)/final/$(DESIGN).def
+floorplan-image: $(KIT_STAMP)
+	$(PYTHON) scripts/floorplan_image.py --def $(FLOORPLAN_DEF) --kit $(KIT_DIR)/kit.json --png $(BUILD)/floorplan.png
 
 # Checks
 
