@@ -42,7 +42,7 @@ endef
 
 .PHONY: ci-function ci-flow ci-early ci-checks
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
-    image floorplan-image power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
+    image floorplan-image drop-map power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
 FORCE:
 
@@ -212,6 +212,14 @@ $(IMAGE_STAMP): $(PLACE_STAMP) FORCE
 FLOORPLAN_DEF ?= $(BUILD)/final/$(DESIGN).def
 floorplan-image: $(KIT_STAMP)
 	$(PYTHON) scripts/floorplan_image.py --def $(FLOORPLAN_DEF) --kit $(KIT_DIR)/kit.json --png $(BUILD)/floorplan.png
+
+# Static drop map of a sign-off run over the west strip, with the macros, the feed points and their
+# currents (also listed in build/feed_currents.txt)
+
+IR_RUN ?= $(BUILD)/signoff/$(DESIGN)
+drop-map: $(KIT_STAMP)
+	$(PYTHON) scripts/drop_map.py --run $(IR_RUN) --kit $(KIT_DIR)/kit.json --sources $(SOURCES_CONFIG) \
+	    --limits signoff/$(DESIGN).limits.toml --png $(BUILD)/ir_drop.png --report $(BUILD)/feed_currents.txt
 
 # Checks
 
