@@ -1,107 +1,406 @@
 waterfall-bsid integration notes
 ================================
 
-waterfall-bsid is one flat block, closed on the seven-metal ASAP7 stack (M8 and
-M9 removed) at 1.45 GHz. The chip has eight copies, one per ingress pipeline.
-These notes are for the owner of the level above. The ports and registers are
-specified in the interface document.
+waterfall-bsid is one flat block of 90,648 cells and 28 SRAM macros on the
+seven-metal ASAP7 stack (M8 and M9 removed), closed at 1.45 GHz on a die of
+355.914 x 180.090 um. The chip places eight copies, one per ingress pipeline.
+These notes are for the owner of the level above and give what the block
+needs from its surroundings and what it was checked for. The ports, formats,
+registers and resets are specified in the waterfall-bsid interface document.
 
-Hand-off
---------
+Every figure names the run that gave it. The layout is that of commit
+a2050d4. Its flow runs are fp45-gr (global routing) and fp45-eco (the routed
+ECO, whose database is the final one), and its whole sign-off is run
+signoff-a2050d4. The run table is ``runs/runs.csv``.
 
-``make handoff`` writes the views under ``build/handoff/``:
+.. image:: ../runs/waterfall_bsid_floorplan.png
+   :width: 900
+   :alt: floorplan of run fp45-eco: residual slices R0 to R7 at the west edge,
+         banks 0 and 1 and banks 2 and 3 in two macro blocks, lanes between the
+         descriptor macros, builder and control registers in the east strip,
+         pins on the west, east and north edges
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - use
-   * - GDS
-     - the block's layout, cells included, macros as the kit's abstracts
-   * - LEF abstract
-     - pins on the block's edges, obstructions on M1 to M7
-   * - Liberty, one file per corner
-     - timing of the block's ports, written one corner per session
-   * - netlist
-     - the routed Verilog netlist
-   * - SPEF, one file per corner
-     - parasitics of the routed block
-   * - SDC
-     - the ``func`` and ``shift`` constraints of the block
-   * - stack set-up script
-     - ``flow/kit.py``, which derives the seven-metal kit from the installed
-       ASAP7 (technology LEF, layer map, RC, tracks)
+   * - clock
+     - period
+     - source
+     - insertion delay at SS after the clock tree, min / mean / max (fp45-eco)
+   * - ``core_clk``
+     - 689.66 ps
+     - port, the reference of every budget below
+     - 334.3 / 346.9 / 398.7 ps (216.4 / 228.3 / 276.8 ps at FF)
+   * - ``axi_clk``
+     - 1379.32 ps
+     - port, ``core_clk`` divided by two in the chip's clock divider
+     - 350.9 / 351.4 / 352.0 ps (229.8 / 230.5 / 231.4 ps at FF)
+   * - ``scan_clk``
+     - 5 ns
+     - port, used only with ``scan_mode`` = 1
+     - reaches every flop through the two functional trees
 
-The seven-metal kit only removes layers, so the stock DRC and LVS decks apply
-to the merged GDS.
+``axi_clk`` must be phase aligned with ``core_clk``. Its rising edges come
+from every other rising edge of ``core_clk``, and its duty cycle is 50%. The
+constraints allow its edge to reach the ``axi_clk`` pin 0 to 60 ps after
+the ``core_clk`` edge reaches the ``core_clk`` pin, at every corner. The flow
+balances the mean arrivals of the two trees at their registers, and the paths
+between the two domains are timed as synchronous paths against that window,
+with the full derates of both trees. There is no synchronizer between the
+domains, so a divider whose output arrives before ``core_clk`` or more than 60
+ps after it breaks the crossing paths. The two trees share no cell. Each root
+is a clock multiplexer that selects ``scan_clk`` when ``scan_mode`` is 1.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+     - enters reset
+   * - ``core_rst_n``
+     - datapath, policy store, control registers, counters
+     - 8 ``core_clk`` cycles (5.52 ns)
+     - on the 8th ``core_clk`` rising edge after the pin falls
+   * - ``axi_rst_n``
+     - AXI4-Lite protocol logic
+     - 4 ``axi_clk`` cycles (5.52 ns)
+     - on the 2nd ``axi_clk`` rising edge after the pin falls
+
+Both resets are asynchronous at the pins. Each pin reaches only a two-flop
+synchronizer on its own clock, and the wire to it is held to one ``core_clk``
+period (met with 553.4 ps to spare at SS, signoff-a2050d4). Both clocks must
+run during a reset, and metastability can add one edge to the counts above.
+
+A core reset alone drops ``in_ready`` two ``core_clk`` edges after the pin
+falls and every AXI ready at the next ``axi_clk`` edge. Six ``core_clk`` edges
+later the core domain enters reset, and the sequence runs to its end even if
+the pin rises again. Policies, counters and any header or descriptor in flight
+are lost, so the parser and the rewrite engine must reset with the block or
+drop their side of the transfer. After the pin rises the block clears its
+policy rows (258 cycles in the bench of signoff-a2050d4) with ``in_ready`` low.
+An AXI request accepted before the reset completes with SLVERR, and no new
+request is accepted until two ``axi_clk`` edges after the core leaves reset.
+
+An AXI reset alone leaves the datapath running and the registers as they are.
+A request in progress is abandoned without a response, so the interconnect
+must reset with the block or give up that transaction, and new requests are
+accepted two ``axi_clk`` edges after ``axi_rst_n`` rises. The edges are given
+in full in the waterfall-bsid interface, Resets.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the clock edge at the
+block's own registers (the register nearest the mean insertion delay of the
+tree). The margins are the worst slack of signoff-a2050d4 on paths from or to
+the ports of each interface. For inputs they are taken over the endpoints
+whose worst path starts at one of those ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside, max / min
+     - setup margin at SS, in / out
+     - hold margin at FF, in / out
+   * - intake (west)
+     - ``in_valid``, ``in_header`` in, ``in_ready`` out
+     - ``core_clk``
+     - 300 / 0 ps
+     - +44.0 / +84.2 ps
+     - +13.1 / +123.2 ps
+   * - descriptor (east)
+     - ``out_ready`` in, ``out_valid``, ``out_desc`` out
+     - ``core_clk``
+     - 345 / 0 ps
+     - +11.8 / +63.4 ps
+     - +26.7 / +51.1 ps
+   * - AXI4-Lite (north)
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 690 / 0 ps
+     - +78.0 / +272.8 ps
+     - +8.6 / +14.1 ps
+   * - scan shift (every edge)
+     - every port in ``shift`` mode
+     - ``scan_clk``
+     - 2 / 0 ns
+     - met / +2,242.7 ps
+     - met in every corner
+   * - resets (north)
+     - ``core_rst_n``, ``axi_rst_n``
+     - none
+     - asynchronous
+     - +553.4 ps to the synchronizers
+     - not timed
+
+The intake budget assumes that the parser abuts the west edge with its
+registers next to the pins, and the descriptor budget that the rewrite engine
+is across a routing channel. The AXI budget gives the interconnect half the
+``axi_clk`` period. Every input is assumed driven by a BUFx2_ASAP7_75t_R and
+every output loaded with 4 fF.
+
+Because the budgets count from the block's mean insertion delay (346.9 ps for
+``core_clk`` at SS after the clock tree, fp45-eco), a neighbour's clock must
+reach its own registers at the same time, or the difference comes out of the
+budget. The minimum delays are 0 ps, so a neighbour clocked earlier than the
+block takes its skew out of the hold margins above, which are smallest on
+``s_axi_araddr`` (+8.6 ps) and ``in_header`` (+13.1 ps). Note that the worst
+setup path of the whole block starts at ``out_ready`` (+11.8 ps at SS, into the
+builder's output register), so the rewrite engine must drive it within its 345
+ps.
 
 Pins
 ----
+
+The pins are placed at the floorplan, and the positions below are those of the
+final layout of fp45-eco. Pin shapes are 0.084 x 0.024 um on M4 and 0.024 x
+0.084 um on M5. Coordinates are from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - pins
      - layer
+     - along the edge
    * - west
      - ``in_valid``, ``in_ready``, ``in_header[767:0]``
+     - 770
      - M4
+     - y 0.8 to 179.2 um, in groups where the pin placer put them
    * - east
      - ``out_valid``, ``out_ready``, ``out_desc[1023:0]``
+     - 1,026
      - M4
-   * - north, middle
-     - ``s_axi_*``, ``scan_*``, clocks and resets (clocks and resets in a 10 um
-       window at the middle)
+     - y 14.5 to 178.4 um
+   * - north
+     - ``s_axi_*``
+     - 114
      - M5
+     - x 164.4 to 183.9 um
+   * - north
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
+     - 34
+     - M5
+     - x 150.8 to 205.1 um
+   * - north
+     - ``core_clk``, ``axi_clk``, ``scan_clk``, ``core_rst_n``, ``axi_rst_n``
+     - 5
+     - M5
+     - x 173.0 to 174.1 um, inside the 10 um window at the centre of the edge
 
-The intake budget assumes that the parser abuts the west edge (300 ps outside
-the block both ways), and the descriptor budget a channel to the rewrite engine
-(345 ps). AXI4-Lite has 690 ps outside the block both ways on ``axi_clk``.
-Inputs are assumed driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF.
-
-Timing
-------
-
-The block is flat, with one level and no partitions. Its sign-off timing, with
-extracted parasitics at SS, TT and FF in both modes, is therefore also the flat
-timing that a hierarchy would need across its levels. The timing views of the
-hand-off are written one corner per session.
-
-Clocks
-------
-
-``axi_clk`` must come from the chip's divider of ``core_clk``, with rising edges
-aligned to every other ``core_clk`` edge. The block's constraints allow its edge
-to reach the ``axi_clk`` pin 0 to 60 ps after the ``core_clk`` edge reaches the
-``core_clk`` pin. The crossings between the two domains are timed as
-synchronous paths against that window at the slow and fast corners, so a
-divider whose output arrives outside it breaks them. ``scan_clk`` is used only
-with ``scan_mode`` = 1.
-
-Resets
-------
-
-``core_rst_n`` and ``axi_rst_n`` are asynchronous at the pins; each reaches only
-a synchronizer. The interface document gives each reset's minimum low time (8
-``core_clk`` cycles and 4 ``axi_clk`` cycles), the edges at which the readies
-fall, and what a reset of one domain alone does. Both clocks must run during a
-reset.
+The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-a2050d4),
+so the chip's routing and grid can use those layers over it. The supply pins
+of the abstract are the block's M7 straps, 0.544 um wide, every 10.8 um for
+each net, and the chip's grid reaches them through V7.
 
 Power
 -----
 
-VDD and VSS enter at M7 feed points, one per net in each tile of a 9 x 5 grid
-(39.2 x 35.3 um). The project's sign-off configuration lists them. The static
-drop limit of 3% is all the block's: the level above must budget its own drop
-on top.
+At full load (the bench's ``workload`` test, power at TT and 0.7 V) one copy
+draws 230.8 mW, which is 329.7 mA on each net (signoff-a2050d4). The static
+drop was analysed with ideal supplies at 45 feed points a net on the M7
+straps, one in each tile of a 9 x 5 grid of 39.1 x 35.2 um. The table gives the
+current that enters at each point, summed over the grid resistors that leave
+it, as ``make drop-map`` lists it for signoff-a2050d4. Each cell holds VDD /
+VSS in mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column x, VDD and VSS (um)
+     - y 19.737
+     - y 54.891
+     - y 90.045
+     - y 125.199
+     - y 160.353
+   * - 26.512, 25.744
+     - 13.5 / 13.3
+     - 17.5 / 17.4
+     - 20.1 / 19.4
+     - 17.5 / 18.1
+     - 14.1 / 13.6
+   * - 58.896, 58.128
+     - 11.5 / 11.5
+     - 10.6 / 10.8
+     - 11.6 / 11.1
+     - 10.1 / 10.8
+     - 11.0 / 11.0
+   * - 102.096, 101.328
+     - 7.5 / 7.5
+     - 6.7 / 6.8
+     - 7.1 / 6.7
+     - 6.1 / 6.5
+     - 6.9 / 6.8
+   * - 134.544, 133.776
+     - 7.0 / 6.9
+     - 6.2 / 6.2
+     - 5.8 / 5.7
+     - 5.1 / 5.2
+     - 5.2 / 5.1
+   * - 177.744, 176.976
+     - 6.4 / 6.4
+     - 5.8 / 5.9
+     - 6.2 / 6.1
+     - 5.3 / 5.5
+     - 4.8 / 4.7
+   * - 220.944, 220.176
+     - 7.0 / 7.0
+     - 6.2 / 6.4
+     - 6.3 / 6.1
+     - 4.8 / 5.0
+     - 4.7 / 4.7
+   * - 253.328, 252.560
+     - 6.4 / 6.4
+     - 5.7 / 5.9
+     - 5.9 / 5.7
+     - 5.1 / 5.5
+     - 5.7 / 5.7
+   * - 296.528, 295.760
+     - 5.8 / 6.0
+     - 5.2 / 5.6
+     - 5.2 / 5.3
+     - 4.4 / 5.0
+     - 5.0 / 5.2
+   * - 328.912, 338.960
+     - 4.2 / 3.8
+     - 4.4 / 4.2
+     - 3.4 / 3.1
+     - 2.2 / 2.1
+     - 2.5 / 2.1
+
+The west column stands between the residual buffer's two columns of register
+files and carries 13.3 to 20.1 mA a point, against 2.1 to 11.6 mA at the
+others. For eight copies the chip must deliver about 2.64 A on each net at
+full load.
+
+Currents at idle were not measured point by point, since no drop analysis was
+run with idle activity. The idle power check on the same layout (standard
+cells and macros at TT, with the macros' Liberty power only) gives 71.8 mW in
+the bench's ``idle`` test, of which 5.8 mW in the standard cells and 66.0 mW in
+the macros, against 168.6 mW under the workload on the same basis. That is
+about 103 mA a net for one idle copy.
+
+IR budget
+---------
+
+The block's static drop limit is 3% of the supply (21 mV at 0.7 V) on each net,
+and it is measured from the feed points, which the analysis holds at the ideal
+supply. The drop of the chip's grid from its bumps to those points adds to the
+block's own and is the top level's to budget. A chip grid that reaches the
+straps elsewhere, or at fewer points, also changes the block's share.
+
+The block does not meet its own limit yet. Run signoff-a2050d4 gives 51.0 mV
+(7.28%) on VDD and 51.1 mV (7.30%) on VSS, both at the residual slice 6
+register file, and the drop map of that run is ``runs/ir_drop_before.png``.
+This is an open item of the block.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched by location,
-with lengths that differ by at most one flop. Both ends of every chain are
-gated by ``scan_mode``. ASAP7's scan flops have only an inverted output, so a
-chain may invert: the placement stage writes the chain map
-(``build/place/scan_chains.rpt``) with each chain's length, polarity and lockup
-latches.
+Full scan is inserted after the floorplan and stitched by location after the
+first global placement, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``
+across both clock domains. The chain map, written by the placement stage as
+``build/place/scan_chains.rpt``, gives each chain's length, polarity, lockup
+latches and first and last flop. The full order is the SI connection of the
+final netlist, and no scan DEF is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - output against input
+     - lockup latches
+   * - 0
+     - 1,339
+     - inverted
+     - 1, where the chain passes from ``core_clk`` to ``axi_clk`` flops
+   * - 1 to 15
+     - 1,338
+     - not inverted
+     - none
+
+That is 21,409 flops (fp45-eco). ASAP7's scan flops have only an inverted
+output, so a chain of odd length inverts. The lockup latch (DLLx1_ASAP7_75t_R)
+is clocked by the launching flop's clock and holds the data for half a cycle
+where the chain crosses from one tree to the other. The scan shift simulation
+of the project's checks shifts 64 bits through every chain of the final
+netlist with the lengths and polarities of the map, and passed on the layout
+of signoff-a2050d4.
+
+Both ends of every chain pass an AND with ``scan_mode``, so with
+``scan_mode`` = 0 every ``scan_out`` is 0 and the ``scan_in`` pins are ignored,
+and the scan ports need no functional budget. With ``scan_mode`` = 1 both
+clock roots select ``scan_clk`` and the synchronized resets are held inactive.
+``scan_en`` = 1 then shifts the chains at up to 200 MHz. With ``scan_en`` = 0
+the flops capture their functional inputs on ``scan_clk``, and capture-mode
+timing was met at SS and FF (setup +548.3 / +625.0 ps, hold +27.8 / +9.2 ps,
+fp45-eco). In functional operation ``scan_mode`` and ``scan_en`` must be held
+at 0.
+
+Clock gating
+------------
+
+The lanes, the banks (with their macros' clocks), the fetch unit, the builder,
+the intake and the control registers' source table and counters have 11
+instantiated clock gates, and synthesis added 2,413 gates on register enables
+(fp45-eco). Every gate is an ICG cell whose test enable is ``scan_en``, the
+``test_enable`` input of the ``clock_gate`` wrapper for the instantiated ones.
+In shift every gate is therefore transparent. In capture and in functional
+operation the gates follow their enables, which is what the ``func`` and
+capture constraints time. At idle only the clock trunks, the gate enables, the
+AXI slave and the control registers toggle.
+
+Checks and estimates
+--------------------
+
+Run signoff-a2050d4 checked the routed layout for timing with extracted
+parasitics at SS, TT and FF in ``func`` and ``shift`` (setup +11.8 ps at SS,
+hold +4.1 ps at FF), slew and capacitance (no pin over the limits, worst slew
+0.315 ns against 0.32 ns), routing, DRC and LVS, equivalence of the final
+netlist with the RTL, gate-level simulation, coverage, power and static drop.
+All of these passed except the static drop. The audit of the ``shift``
+constraints timed out in that run and passed in a run of those checks alone on
+the same layout. The project's own checks added capture-mode timing, the scan
+shift simulation, the four-state simulation and the idle power check.
+
+Some figures are estimates, or were not checked at all.
+
+- The SRAM macros have typical timing views only, which the constraints derate
+  by 10% at every corner. Every path to or from a macro pin at SS and FF is an
+  estimate, among them the worst hold of the block (+4.1 ps at FF, into the
+  write data of a bank 1 list macro).
+- Macro power is the Liberty power plus the specification's figure for each
+  macro at full rate, and the activity comes from a simulation without cell
+  delays, so glitch power is left out. Power, the feed currents and the drop
+  are estimates.
+- Only the static drop was analysed. There is no dynamic drop, and the grid
+  currents were not judged against electromigration limits.
+- ASAP7 has no LVS deck and no antenna rules. LVS traced the metal and vias to
+  the cells' pins without extracting devices, and no antenna check was made.
+  The DRC deck ran on 137 of the die's 684 windows, and 82,040 markers in 14
+  rules that stock blocks also break were not judged.
+- The macros have no layout in the kit. DRC and LVS took them as their LEF
+  pins, and the GDS holds empty cells for them.
+- One set of RC rules serves the slow and the fast corner.
+- Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0, so scan mode
+  is covered by the shift simulation only. No test patterns or fault coverage
+  were generated.
+
+Hand-off views
+--------------
+
+The list of hand-off views and their use follows the ``handoff`` target of the
+Makefile and is given here once that target's views are final.
