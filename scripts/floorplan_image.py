@@ -224,9 +224,6 @@ class Picture:
     def box(self, layer, left, bottom, right, top):
         self.top.shapes(layer).insert(db.DBox(left, bottom, right, top))
 
-    def polygon(self, layer, points):
-        self.top.shapes(layer).insert(db.DPolygon([db.DPoint(x, y) for x, y in points]))
-
     def text(self, layer, string, x, y, halign=0, valign=0):
         text = db.DText(string, db.DTrans(db.DVector(x, y)))
         text.halign = halign
@@ -292,10 +289,11 @@ def main():
     # Core and die outlines
     core_layer = picture.layer(0x606060, pattern=1, style=2)
     die_layer = picture.layer(0x000000, pattern=1, width=2)
-    rows = [(x, y) for master, x, y, _ in components.values() if master.startswith("TAPCELL")]
-    if rows:
-        margin = min(x for x, _ in rows) - die_left
-        picture.box(core_layer, die_left + margin, die_bottom + margin, die_right - margin, die_top - margin)
+    # The end caps of the rows mark the core edges.
+    taps = [(x, y, *sizes[master]) for master, x, y, _ in components.values() if master.startswith("TAPCELL")]
+    if taps:
+        picture.box(core_layer, min(x for x, _, _, _ in taps), min(y for _, y, _, _ in taps),
+                    max(x + width for x, _, width, _ in taps), max(y + height for _, y, _, height in taps))
     picture.box(die_layer, die_left, die_bottom, die_right, die_top)
 
     # Macros and their labels
