@@ -117,6 +117,11 @@ def main():
     args = parser.parse_args()
 
     run = Path(args.run)
+    needed = [run / "ir" / f"{net}.{kind}" for net in NETS for kind in ("voltage.csv", "current.csv")]
+    needed.append(run / "ir" / "VDD.log")
+    missing = [str(path) for path in needed if not path.exists()]
+    if missing:
+        sys.exit(f"drop_map: {args.run} is not a sign-off run with a drop analysis (no {', '.join(missing)})")
     supply = supply_voltage(run / "ir" / "VDD.log")
     corner = power_corner(run / "report.json")
     sources = tomllib.loads(Path(args.sources).read_text()).get("power", {}).get("sources", {})

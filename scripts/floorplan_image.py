@@ -256,6 +256,8 @@ def main():
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
 
+    if not Path(args.def_file).exists():
+        sys.exit(f"floorplan_image: no DEF {args.def_file} (FLOORPLAN_DEF names another)")
     sizes = read_lef_sizes(kit_lefs(args.kit))
     layout = read_def(args.def_file)
     components = layout["components"]
