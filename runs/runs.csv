@@ -22,3 +22,5 @@ rebuild-cec3ee4,2026-12-23,cec3ee4,2,detailed route,-188.4,-60819,1.9,0,0,60670,
 fp45-gr,2026-12-23,a2050d4,2,global route,-40.7,-399,-8.6,0,,60670,90488,64097,macro blocks 45 um from the core edges; before repair -117.4 ps
 fp45-eco,2026-12-23,a2050d4,2,eco,9.9,0,9.2,0,0,60670,90648,64097,routed +12.2 ps and hold -12.9 ps; the ECO re-routed every net clean and is kept
 signoff-a2050d4,2026-12-23,a2050d4,2,sign-off,11.8,0,4.1,0,0,60670,90648,64097,whole sign-off with --record: slack and electrical pass; IR drop 7.28% and 7.30% open; shift-mode constraint audit timed out
+ir-trial-route,2026-12-23,a2050d4,2,detailed route,16.9,0,9.4,0,0,60670,89796,64097,trial grid (feed array around the residual columns; M7 7.6 um in; dense M5 over the residual slices) from the power grid onward on the netlist of a2050d4
+ir-trial-signoff,2026-12-23,a2050d4,2,sign-off power and ir,,,,,,60670,89796,64097,sign-off power and ir only on ir-trial-route at full activity: drop 4.64% and 4.53% (was 7.28% and 7.30%)
