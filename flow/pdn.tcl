@@ -31,9 +31,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen packs the V6 cuts 34 nm apart where the rule asks for 45, so the cut pitch is set here.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $pdn(cut_pitch_m6_m7) $pdn(cut_pitch_m6_m7)]
 
+# Residual slice grid
+
+# The sign-off solver takes a macro's current from its M4 supply stripes, so dense M5 over the slices
+# keeps that path short. With the other macros' halo of 1 um the straps' ends crowd out the stacked
+# vias of the first rail above the column, so the halo is 0.5 um here.
+define_pdn_grid -name residual -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid residual -layer M5 -width $pdn(m5_width) -spacing $pdn(m5_spacing) \
+    -pitch $pdn(residual_m5_pitch) -offset $pdn(m5_offset)
+add_pdn_connect -grid residual -layers {M4 M5}
+add_pdn_connect -grid residual -layers {M5 M6}
+
 # Macro grid
 
-# The macros' supply stripes run across them on M4; the core's M5 straps drop onto them.
+# The other macros' supply stripes run across them on M4; the core's M5 straps drop onto them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
@@ -93,14 +104,43 @@ foreach layer_name {M6 M7} {
 
 # Feed points
 
-# One point per net in each tile of about feed_tile um, on the M7 strap of that net nearest the
-# tile's centre, for the static drop analysis.
+# One point per net in each tile of about feed_tile um, on the M7 strap of that net nearest a target.
+# The first tile column ends at the west edge of the east residual column and takes the west residual
+# column's centre as its target, the second the east column's centre. The other columns are cut
+# evenly and aim at their centres unless pdn(feed_x) gives a target.
 set m7 [[ord::get_db_tech] findLayer M7]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
-set columns [expr {int(ceil([$core dx] / double($dbu) / $pdn(feed_tile)))}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set residual_columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    dict set residual_columns [$box xMin] [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set residual_columns [lsort -real -index 0 [dict values $residual_columns]]
+if {[llength $residual_columns] != 2} { error "expected two residual columns, found [llength $residual_columns]" }
+set first_edge [lindex $residual_columns 1 0]
+set feed_columns [expr {int(ceil(($core_right - $first_edge) / $pdn(feed_tile)))}]
+set tile_w [expr {($core_right - $first_edge) / $feed_columns}]
+set bounds [list $core_x $first_edge]
+for {set column 1} {$column <= $feed_columns} {incr column} {
+    lappend bounds [expr {$first_edge + $column * $tile_w}]
+}
+set targets {}
+for {set column 0} {$column < [llength $bounds] - 1} {incr column} {
+    set low [lindex $bounds $column]
+    set high [lindex $bounds [expr {$column + 1}]]
+    if {$column < 2} {
+        lassign [lindex $residual_columns $column] left right
+        lappend targets [list $low $high [expr {($left + $right) / 2}]]
+    } elseif {[dict exists $pdn(feed_x) $column]} {
+        lappend targets [list $low $high [dict get $pdn(feed_x) $column]]
+    } else {
+        lappend targets [list $low $high [expr {($low + $high) / 2}]]
+    }
+}
 set rows [expr {int(ceil([$core dy] / double($dbu) / $pdn(feed_tile)))}]
-set tile_w [expr {[$core dx] / double($dbu) / $columns}]
 set tile_h [expr {[$core dy] / double($dbu) / $rows}]
 set feeds {}
 foreach net_name {VDD VSS} {
@@ -114,24 +154,24 @@ foreach net_name {VDD VSS} {
     }
     if {![llength $straps]} { error "$net_name has no M7 straps" }
     set points {}
-    for {set column 0} {$column < $columns} {incr column} {
+    foreach target $targets {
+        lassign $target low high x
         for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$core_x + ($column + 0.5) * $tile_w}]
             set y [expr {$core_y + ($row + 0.5) * $tile_h}]
             set best ""
             foreach strap $straps {
                 lassign $strap strap_x bottom top
-                if {$y < $bottom || $y > $top} continue
+                if {$y < $bottom || $y > $top || $strap_x < $low || $strap_x > $high} continue
                 if {$best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x)} { set best $strap }
             }
-            if {$best eq "" || abs([lindex $best 0] - $x) > $tile_w / 2} {
-                error "no $net_name strap on M7 in the tile at [format {%.1f %.1f} $x $y]"
+            if {$best eq ""} {
+                error "no $net_name strap on M7 in the tile at [format {%.1f-%.1f, %.1f} $low $high $y]"
             }
             lappend points [format {["M7", %.3f, %.3f]} [lindex $best 0] $y]
         }
     }
     dict set feeds $net_name $points
-    puts $report "$net_name: [llength $points] feed points on M7, $columns x $rows tiles of [format {%.2f x %.2f} $tile_w $tile_h] um"
+    puts $report "$net_name: [llength $points] feed points on M7, [llength $targets] x $rows tiles, first tile column ending at [format %.2f $first_edge] um, then [format {%.2f x %.2f} $tile_w $tile_h] um"
 }
 close $report
 

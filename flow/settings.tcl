@@ -70,10 +70,19 @@ set pdn(m6_offset) 0.513
 set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.224
 set pdn(m7_pitch) 10.8
-set pdn(m7_offset) 2.0
+# At 7.6 um from the core edge a strap pair lies over each of the two residual columns.
+set pdn(m7_offset) 7.6
 set pdn(cut_pitch_m6_m7) 0.08
 set pdn(max_track_share) 0.20
 set pdn(feed_tile) 40.0
+
+# Dense M5 over the residual slices, which draw about 5 mW each on 8.4 x 33.6 um.
+set pdn(residual_m5_pitch) 1.08
+
+# Feed points: the first column of tiles ends at the west edge of the east residual column, so that
+# each residual column has a column of feed points over it. Columns 2 and 3 take their points off
+# centre, nearer bank 0's outer list column and bank 1's descriptor column, which have none nearby.
+set pdn(feed_x) {2 85.0 3 125.0}
 
 # Placement
 
