@@ -422,14 +422,27 @@ Power grid
 The seven-metal kit is derived at build time from the installed ASAP7
 technology LEF by removing M8, M9, V7, V8 and V9 and the vias and rules that use
 them. The grid has rails on M1 and M2, straps on M5 (0.12 um every 5.4 um), M6
-(0.288 um every 5.4 um) and M7 (0.544 um every 10.8 um). M6 and M7 straps take
-14.4% and 10.8% of their tracks, under the 20% limit. The macros join the grid
-from the M5 straps over their M4 pins. Power enters at M7 feed points, one per
-net in each tile of a 9 x 5 grid (39.1 x 35.2 um), which is at most 40 x 40 um.
+(0.288 um every 5.4 um) and M7 (0.544 um every 10.8 um, 7.6 um from the core
+edge, so that a strap pair lies over each residual column). Over the residual
+slices the M5 straps are five times denser (every 1.08 um). The macros join the
+grid from the M5 straps over their M4 pins.
+
+Power enters at M7 feed points, one per net in each tile of at most 40 x 40 um.
+The feed array is laid out around the residual buffer, which draws the most
+current per area: the first column of tiles ends at the west edge of the east
+residual column (x = 35.52 um), so that each residual column has its own column
+of feed points over it, and the other eight columns are 39.8 um wide. Columns 2
+and 3 take their points nearer bank 0's outer list column and bank 1's
+descriptor column (targets x = 85 and 125 um), which otherwise lie 25 to 30 um
+from the nearest point. There are five rows of 35.2 um.
+
 The static drop limit of 3% is the block's whole budget, since the block is
-flat. The drop misses it at the residual macros, which sign-off charges with
-about 9 mW each in a column 8.4 um wide (see the run records and the open
-items).
+flat. Sign-off charges each macro its Liberty power at the workload plus the
+specification's full-rate figure. For a residual slice that was 7.8 + 1.2 mW
+while its two clock pins toggled every cycle, and 7.28% of drop at the residual
+columns on the first grid. The slices' clocks are now gated (see Clock
+structure), and the grid above was chosen on a trial of both changes on the
+routed layout (see the run records).
 
 Clock structure
 ---------------
@@ -437,7 +450,15 @@ Clock structure
 Each functional clock root is a ``clock_mux`` that selects ``scan_clk`` in scan
 mode. The lanes, banks (with their macros' clocks), the fetch unit, the builder
 and the intake each have a coarse ``clock_gate`` at the unit, enabled when the
-unit has work; synthesis adds fine-grained gates on register enables. At idle
+unit has work; synthesis adds fine-grained gates on register enables. The
+residual buffer has two gates for its macros: the write clock runs when the
+intake hands a header over (``write``, which is not registered and comes from
+the intake through the top level), the read clock when ``read_q`` is set. Each
+slice's ``rclk`` and ``wclk`` cost 1.345 pJ a transition in the macro's Liberty
+view, so an ungated slice drew 7.8 mW at 1.45 GHz, more than its full-rate
+figure. Like every other gate of the block, both take ``scan_en`` as their test
+enable. After the tree is built each macro clock pin gets a buffer of its own,
+named after the instance and the pin. At idle
 only the trunks, the gate enables, the AXI slave and the control registers
 toggle. Idle power against full load is measured from the ``idle`` and
 ``workload`` runs of the testbench.
@@ -456,12 +477,13 @@ out of the chains.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit ba545bd (six contexts a lane at
-every size). Later commits changed the bench, the flow and the documents only.
-The first full pass to GDS and sign-off asked for no further RTL change. Its
+The RTL was frozen at commit ba545bd (six contexts a lane at every size). The
+first full pass to GDS and sign-off asked for no RTL change for timing: its
 setup misses lay on wires that crossed the macro columns, and they closed in
-the floorplan, without an RTL change, once the blocks moved outward. The
-static drop left open is a matter of the power grid. From now on an RTL change needs
-a reason from a report, a review or a failing test. The outline that 62%
-starting utilization gives for the frozen RTL is the one given under
-Floorplan: die 355.914 x 180.090 um (64,097 um2).
+the floorplan once the blocks moved outward. Its static drop did ask for one.
+The sign-off of the layout of commit a2050d4 put 51 mV (7.28%) at the residual
+slices, most of it the Liberty power of their ungated clock pins, so the
+residual buffer's macro clocks are gated since (see Clock structure and the run
+records). Any later RTL change also needs a reason from a report, a review or a
+failing test. The outline stays the one that 62% starting utilization gave for
+the frozen RTL, as given under Floorplan: die 355.914 x 180.090 um (64,097 um2).

@@ -130,7 +130,9 @@ proc hang_macro_clocks {inst iterms root_net buffer_cell} {
         }
     }
     set master [[ord::get_db] findMaster $buffer_cell]
-    set name "[string map {\\ {} . _ [ _ ] _} [$inst getName]]_clock"
+    # Named by pin as well, since the residual slices have a read and a write clock on two nets.
+    set pins [join [lmap iterm $iterms { [$iterm getMTerm] getName }] _]
+    set name "[string map {\\ {} . _ [ _ ] _} [$inst getName]]_${pins}_clock"
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -159,4 +161,89 @@ proc write_clock_report {file {clocks ""}} {
         }
     }
     close $out
+}
+
+# Gates that clock only macros
+
+# The residual slices' clock gates drive nothing but the slices' own clock buffers. The tree builder
+# ends their clock at a leaf like a register's, so the slices came 170 to 350 ps after the mean
+# register. Such a gate is sized up, placed at the centre of its buffers and fed from the net up its
+# branch whose arrival brings the slices nearest the mean register arrival of the clock.
+proc macro_gates {} {
+    set gates {}
+    foreach gate [get_cells -hierarchical * -filter "is_clock_gate == 1"] {
+        set output [get_pins -of_objects $gate -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        if {![llength $loads]} continue
+        set only_macros 1
+        foreach load $loads {
+            set cell [get_cells -of_objects $load]
+            if {![get_property $cell is_buffer]} { set only_macros 0; break }
+            set buffer_output [get_pins -of_objects $cell -filter "direction == output"]
+            foreach sink [get_pins -quiet -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"] {
+                set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $sink]]]
+                if {![[$inst getMaster] isBlock]} { set only_macros 0 }
+            }
+        }
+        if {$only_macros} { lappend gates [get_full_name $gate] }
+    }
+    return $gates
+}
+
+proc macro_gate_sinks {gate_name} {
+    set sinks {}
+    set output [get_pins -of_objects [get_cells $gate_name] -filter "direction == output"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set buffer_output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+        foreach sink [get_pins -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"] {
+            lappend sinks $sink
+        }
+    }
+    return $sinks
+}
+
+proc lift_macro_gate {gate_name gate_cell target} {
+    set block [ord::get_db_block]
+    set gate [$block findInst $gate_name]
+    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $gate setPlacementStatus PLACED
+    estimate_parasitics -placement
+
+    set clock_pin [get_pins $gate_name/CLK]
+    set sink_mean [mean [lmap sink [macro_gate_sinks $gate_name] { get_property $sink arrival_max_rise }]]
+    set branch_delay [expr {$sink_mean - [get_property $clock_pin arrival_max_rise]}]
+
+    # Nets up the branch, from the gate's own leaf to the first cell that is no buffer
+    set best_net [[$gate findITerm CLK] getNet]
+    set best_error [expr {abs([get_property $clock_pin arrival_max_rise] + $branch_delay - $target)}]
+    set net $best_net
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+        set error [expr {abs($arrival + $branch_delay - $target)}]
+        if {$error < $best_error} {
+            set best_net $net
+            set best_error $error
+        }
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best_net
+    estimate_parasitics -placement
+    set sink_mean [mean [lmap sink [macro_gate_sinks $gate_name] { get_property $sink arrival_max_rise }]]
+    puts [format "cts: %s on %s, its macros at %.1f ps against %.1f" $gate_name [$best_net getName] $sink_mean $target]
 }

@@ -51,6 +51,9 @@ foreach entry $macro_clocks {
     lassign $entry inst iterms root
     hang_macro_clocks $inst $iterms [$block findNet $root] $cts(macro_buffer)
 }
+estimate_parasitics -placement
+set target [clock_mean $cts(reference_clock) [[lindex [sta::scenes] 0] name]]
+foreach gate_name [macro_gates] { lift_macro_gate $gate_name $cts(macro_gate) $target }
 detailed_placement
 puts "cts: [llength $macro_clocks] macros on buffers of their register trees"
 estimate_parasitics -placement

@@ -100,6 +100,7 @@ set cts(wire_layer) M5
 set cts(root_buffer) BUFx12f_ASAP7_75t_SL
 set cts(buffers) BUFx12f_ASAP7_75t_SL
 set cts(macro_buffer) BUFx12f_ASAP7_75t_SL
+set cts(macro_gate) ICGx4_ASAP7_75t_SL
 set cts(cluster_size) 30
 set cts(cluster_diameter) 40
 set cts(ndr) root_only
