@@ -18,12 +18,17 @@ report_stage eco before_
 
 # Repair
 
-set setup_slack [scene_slack slow max]
-set hold_slack [scene_slack fast min]
-if {$setup_slack >= $eco(setup_margin) && $hold_slack >= $eco(hold_margin)} {
-    puts [format "eco: setup %.1f ps and hold %.1f ps need no repair" $setup_slack $hold_slack]
-    file copy -force $build/route/drc.rpt $build/eco/drc.rpt
-} else {
+# Each round repairs on the extracted wires of the round before. The router's wires come out slower
+# than the repair's estimate, so one round left 48 ps of a 94 ps miss.
+for {set round 1} {$round <= $eco(rounds)} {incr round} {
+    set setup_slack [scene_slack slow max]
+    set hold_slack [scene_slack fast min]
+    if {$setup_slack >= $eco(setup_target) && $hold_slack >= $eco(hold_margin)} {
+        puts [format "eco: setup %.1f ps and hold %.1f ps need no repair" $setup_slack $hold_slack]
+        if {$round == 1} { file copy -force $build/route/drc.rpt $build/eco/drc.rpt }
+        break
+    }
+    puts [format "eco: round %d from setup %.1f ps and hold %.1f ps" $round $setup_slack $hold_slack]
     set before [netlist_snapshot]
     remove_fillers
     global_route -start_incremental

@@ -129,9 +129,15 @@ set route(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Routed ECO
 
-set eco(setup_margin) 0
+# The repair reads global-route parasitics, and the routed, extracted wires came out up to 50 ps
+# slower on the paths it had just met, so it aims 30 ps above the target.
+set eco(setup_target) 0
+set eco(setup_margin) 30
 set eco(hold_margin) 2
-set eco(max_touched_share) 0.0
+# Up to this share of touched nets the ECO routes only those again. With 530 touched nets (0.6%)
+# a fresh route of every net left 33 violations that two more calls did not clear.
+set eco(max_touched_share) 0.02
+set eco(rounds) 3
 
 # Scan
 
