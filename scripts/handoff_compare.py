@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+"""Port slacks of the hand-off views against flat timing of the layout, corner by corner."""
+
+import argparse
+import csv
+import fnmatch
+import sys
+from pathlib import Path
+
+GROUPS = [("in_*", "intake"), ("out_*", "descriptor"), ("s_axi_*", "AXI4-Lite"), ("scan_*", "scan")]
+CHECKS = [("setup_ps", "setup"), ("hold_ps", "hold")]
+
+# Ports whose slack is no port budget, so that the views cannot be held to flat timing there
+SET_ASIDE = {
+    "clock": "a clock port's slack is that of the worst path of its clock, inside the block",
+    "reset": "the views fold the synchronizer's clock latency into the reset arc, which "
+             "set_max_delay -ignore_clock_latency cannot take out at the top (about 300 ps looser at SS)",
+}
+
+
+def fail(message):
+    print(f"FAIL consistency: {message}")
+    sys.exit(1)
+
+
+def read(path):
+    if not path.is_file():
+        fail(f"missing {path}")
+    with open(path, newline="") as file:
+        rows = {row["port"]: row for row in csv.DictReader(file, delimiter="\t")}
+    if not rows:
+        fail(f"{path} holds no port")
+    return rows
+
+
+def group_of(port, direction):
+    for pattern, name in GROUPS:
+        if fnmatch.fnmatchcase(port, pattern):
+            return f"{name} {direction}s"
+    return None
+
+
+def slack(text):
+    return None if text == "INF" else float(text)
+
+
+def compare(mode, corner, flat, views, clocks, resets, tolerance):
+    """Rows of the table, the failures and the number of port checks compared."""
+    failures = []
+    groups = {}
+    compared = 0
+    for port in sorted(set(flat) | set(views)):
+        if port not in views:
+            failures.append(f"{mode} {corner}: {port} is missing from the views")
+            continue
+        if port not in flat:
+            failures.append(f"{mode} {corner}: {port} is a port of the views only")
+            continue
+        if port in clocks or port in resets:
+            continue
+        direction = flat[port]["direction"]
+        if views[port]["direction"] != direction:
+            failures.append(f"{mode} {corner}: {port} is an {direction} in flat timing but not in the views")
+            continue
+        group = group_of(port, direction)
+        if group is None:
+            failures.append(f"{mode} {corner}: {port} belongs to no port group")
+            continue
+        for column, check in CHECKS:
+            view_slack, flat_slack = slack(views[port][column]), slack(flat[port][column])
+            entry = groups.setdefault((group, check), {"view": None, "flat": None, "worst": None, "ports": 0})
+            if view_slack is None and flat_slack is None:
+                continue
+            if view_slack is None or flat_slack is None:
+                failures.append(f"{mode} {corner}: {check} of {port} is timed in only one of view and flat timing")
+                continue
+            compared += 1
+            entry["ports"] += 1
+            entry["view"] = view_slack if entry["view"] is None else min(entry["view"], view_slack)
+            entry["flat"] = flat_slack if entry["flat"] is None else min(entry["flat"], flat_slack)
+            difference = view_slack - flat_slack
+            if entry["worst"] is None or abs(difference) > abs(entry["worst"][0]):
+                entry["worst"] = (difference, port)
+            if abs(difference) > tolerance:
+                failures.append(f"{mode} {corner}: {check} of {port} is {view_slack:.1f} ps in the views and "
+                                f"{flat_slack:.1f} ps flat ({difference:+.1f} ps)")
+    rows = []
+    untimed = set()
+    order = [name for _, name in GROUPS]
+    for (group, check), entry in sorted(groups.items(), key=lambda item: (order.index(item[0][0].rsplit(" ", 1)[0]),
+                                                                          item[0][0], item[0][1] != "setup")):
+        if not entry["ports"]:
+            untimed.add(group)
+            continue
+        difference, port = entry["worst"]
+        rows.append([mode, corner, group, check, f"{entry['view']:.1f}", f"{entry['flat']:.1f}",
+                     f"{entry['view'] - entry['flat']:+.1f}", f"{difference:+.1f}", port])
+    return rows, failures, compared, untimed
+
+
+def table(rows, header):
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip()]
+    lines.append("  ".join("-" * width for width in widths))
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True, type=Path,
+                        help="folder with flat_MODE_CORNER.tsv and views_MODE_CORNER.tsv")
+    parser.add_argument("--modes", required=True, nargs="+")
+    parser.add_argument("--corners", required=True, nargs="+")
+    parser.add_argument("--tolerance", required=True, type=float, help="ps, on each port and check")
+    parser.add_argument("--clocks", nargs="*", default=[])
+    parser.add_argument("--resets", nargs="*", default=[])
+    parser.add_argument("--label", default="", help="the run that made the figures")
+    parser.add_argument("--out", required=True, type=Path)
+    args = parser.parse_args()
+
+    rows, failures, compared, untimed = [], [], 0, {}
+    for mode in args.modes:
+        for corner in args.corners:
+            flat = read(args.work / f"flat_{mode}_{corner}.tsv")
+            views = read(args.work / f"views_{mode}_{corner}.tsv")
+            corner_rows, corner_failures, corner_compared, corner_untimed = compare(
+                mode, corner, flat, views, set(args.clocks), set(args.resets), args.tolerance)
+            if not corner_compared:
+                corner_failures.append(f"{mode} {corner}: no port slack was compared")
+            rows += corner_rows
+            failures += corner_failures
+            compared += corner_compared
+            for group in corner_untimed:
+                untimed.setdefault(mode, set()).add(group)
+
+    header = ["mode", "corner", "ports", "check", "view_ps", "flat_ps", "diff_ps", "worst_port_diff_ps", "at"]
+    lines = [f"Port slacks of the timing views against flat timing of the final layout{args.label}",
+             f"Tolerance: {args.tolerance:g} ps on every port and check. view_ps and flat_ps are the worst slack of "
+             "the group, diff_ps their difference, and worst_port_diff_ps the largest difference of one port.", ""]
+    lines += table(rows, header)
+    lines.append("")
+    for mode, groups in sorted(untimed.items()):
+        lines.append(f"In {mode} mode no check reaches the {' or the '.join(sorted(groups))} (constant there).")
+    if untimed:
+        lines.append("")
+    aside = [(port, SET_ASIDE["clock"]) for port in args.clocks] + [(port, SET_ASIDE["reset"]) for port in args.resets]
+    if aside:
+        lines.append("Not compared:")
+        lines += [f"  {port}: {reason}" for port, reason in aside]
+        lines.append("")
+    verdict = "FAIL" if failures else "PASS"
+    lines += [f"  {failure}" for failure in failures[:50]]
+    if len(failures) > 50:
+        lines.append(f"  and {len(failures) - 50} more")
+    lines.append(f"{verdict} consistency: {compared} port checks in {', '.join(args.modes)} at {', '.join(args.corners)}, "
+                 f"{len(failures)} beyond {args.tolerance:g} ps or unmatched")
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
