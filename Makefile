@@ -157,18 +157,9 @@ $(CAPTURE_STAMP): $(FINAL_STAMP) FORCE
 	    CORNER=slow $(PNR_RUN) flow/capture_timing.tcl; slow=$$?; \
 	    CORNER=fast $(PNR_RUN) flow/capture_timing.tcl && exit $$slow)
 
-# Hand-off views
+# Hand-off views for the level above
 
-HANDOFF := $(BUILD)/handoff
-handoff: $(GDS_STAMP)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
-	cp $(GDS) $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_physical.v \
-	    $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).sdc $(HANDOFF)/
-	for corner in $(VIEW_CORNERS); do \
-	    cp $(BUILD)/final/$(DESIGN)_$$corner.lib $(BUILD)/final/$(DESIGN)_$$corner.spef $(HANDOFF)/ || exit 1; done
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF)/constraints/
-	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
-	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+include flow/handoff.mk
 
 # Sign-off reads the final DEF and GDS named in its configuration. The project's own checks run
 # after it whatever its verdict, and either one failing fails the target. SIGNOFF_FLAGS=--record

@@ -1,0 +1,147 @@
+# Hand-off views for the level above, from the final layout that sign-off reads. The Makefile
+# includes this file after its stage rules.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/checks/handoff
+HANDOFF_KIT := $(HANDOFF_WORK)/kit
+HANDOFF_SDC_DIR := constraints/handoff
+HANDOFF_MODES := func shift capture
+HANDOFF_SCAN_MODES := shift capture
+HANDOFF_METALS := M1 M2 M3 M4 M5 M6 M7
+HANDOFF_CLOCKS := core_clk axi_clk scan_clk
+HANDOFF_RESETS := core_rst_n axi_rst_n
+HANDOFF_SUPPLIES := VDD VSS
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+
+# Every port and check of the views must come within this of flat timing of the same layout.
+HANDOFF_TOLERANCE_PS := 3
+
+.PHONY: handoff handoff-sdc handoff-bad
+
+# A step's output goes to its log, and only a failure prints it.
+handoff_step = ( $(2) ) > $(HANDOFF_WORK)/$(1).log 2>&1 || \
+    { tail -25 $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_WORK)/$(1).log"; exit 1; }
+
+# Flat timing of the final layout in every mode and corner, and the hand-off SDC resolved from it
+# into folder $(1)
+define handoff_budgets
+	layout="DEF $$(sha256sum $(FINAL_DEF) | cut -c1-12)" && \
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(call handoff_step,flat_$${mode}_$${corner},MODE=$$mode CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) \
+	        $(PNR_RUN) flow/handoff_flat.tcl) && \
+	    $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$$mode.sdc --mode $$mode --corner $$corner \
+	        --arrivals $(HANDOFF_WORK)/arrivals_$${mode}_$${corner}.tsv \
+	        --flat $(HANDOFF_WORK)/flat_$${mode}_$${corner}.tsv --layout "$$layout" \
+	        --out $(1)/$${mode}_$${corner}.sdc > /dev/null || exit 1; \
+	done; done
+endef
+
+handoff: $(GDS_STAMP) handoff-bad
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)
+	@start=$$(date +%s); \
+	echo "handoff: stack set-up script" && \
+	cp flow/kit.py $(HANDOFF)/kit.py && rm -rf $(HANDOFF_KIT) && \
+	$(call handoff_step,kit,$(PYTHON) $(HANDOFF)/kit.py --platform $(PLATFORM_DIR) --out $(HANDOFF_KIT)) && \
+	{ echo "python3 kit.py --platform PLATFORM --out KIT writes into KIT:"; ls $(HANDOFF_KIT); } \
+	    > $(HANDOFF)/kit_outputs.txt && \
+	echo "handoff: GDS" && \
+	cp $(GDS) $(HANDOFF)/ && \
+	$(PYTHON) scripts/gds_layers.py $(HANDOFF)/$(DESIGN).gds --kit $(HANDOFF_KIT)/kit.json && \
+	echo "handoff: LEF abstract" && \
+	$(PYTHON) scripts/handoff_lef.py $(BUILD)/final/$(DESIGN).lef --sources $(SOURCES_CONFIG) \
+	    --layers $(HANDOFF_METALS) --out $(HANDOFF)/$(DESIGN).lef && \
+	$(PYTHON) scripts/handoff_lef_check.py $(HANDOFF)/$(DESIGN).lef --macro $(DESIGN) --def $(FINAL_DEF) \
+	    --sources $(SOURCES_CONFIG) --layers $(HANDOFF_METALS) && \
+	echo "handoff: netlists and parasitics" && \
+	cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_physical.v $(HANDOFF)/ && \
+	$(PYTHON) scripts/handoff_netlist_check.py $(HANDOFF)/$(DESIGN).v --lef $(HANDOFF)/$(DESIGN).lef \
+	    --module $(DESIGN) && \
+	$(PYTHON) scripts/handoff_netlist_check.py $(HANDOFF)/$(DESIGN)_physical.v --lef $(HANDOFF)/$(DESIGN).lef \
+	    --module $(DESIGN) --supplies $(HANDOFF_SUPPLIES) && \
+	for corner in $(VIEW_CORNERS); do cp $(BUILD)/final/$(DESIGN)_$$corner.spef $(HANDOFF)/ || exit 1; done && \
+	echo "handoff: constraints" && \
+	rm -rf $(HANDOFF_WORK)/sdc && mkdir -p $(HANDOFF_WORK)/sdc && \
+	$(call handoff_budgets,$(HANDOFF_WORK)/sdc) && \
+	if ! diff -r $(HANDOFF_SDC_DIR) $(HANDOFF_WORK)/sdc > $(HANDOFF_WORK)/sdc.diff; then \
+	    head -20 $(HANDOFF_WORK)/sdc.diff; \
+	    echo "handoff: $(HANDOFF_SDC_DIR) differs from the final layout's budgets (make handoff-sdc)"; exit 1; fi && \
+	cp $(HANDOFF_SDC_DIR)/*.sdc $(HANDOFF)/constraints/ && \
+	echo "handoff: timing views" && \
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(BUILD)/final/$(DESIGN)_$$corner.lib $(HANDOFF)/ || exit 1; \
+	    for mode in $(HANDOFF_SCAN_MODES); do \
+	        $(call handoff_step,liberty_$${mode}_$${corner},MODE=$$mode CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) \
+	            $(PNR_RUN) flow/handoff_liberty.tcl) && \
+	        cp $(HANDOFF_WORK)/$(DESIGN)_$${mode}_$${corner}.lib $(HANDOFF)/ || exit 1; \
+	    done; done && \
+	echo "handoff: consistency of the views" && \
+	$(PYTHON) scripts/handoff_top.py $(HANDOFF)/$(DESIGN).lef --macro $(DESIGN) --top $(DESIGN)_top \
+	    --out $(HANDOFF_WORK)/$(DESIGN)_top.v > /dev/null && \
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(call handoff_step,views_$${mode}_$${corner},MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+	        HANDOFF_KIT=$(HANDOFF_KIT) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR_RUN) flow/handoff_views.tcl); \
+	done; done && \
+	$(PYTHON) scripts/handoff_compare.py --work $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) \
+	    --tolerance $(HANDOFF_TOLERANCE_PS) --clocks $(HANDOFF_CLOCKS) --resets $(HANDOFF_RESETS) \
+	    --label ", DEF $$(sha256sum $(FINAL_DEF) | cut -c1-12)" --out $(HANDOFF)/consistency.txt \
+	    > $(HANDOFF_WORK)/consistency.log || { cat $(HANDOFF_WORK)/consistency.log; exit 1; } && \
+	tail -1 $(HANDOFF)/consistency.txt && \
+	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS && \
+	echo "handoff: $$(wc -l < SHA256SUMS) files in $(HANDOFF) in $$(( $$(date +%s) - start )) s"
+
+# The committed hand-off SDC follows the layout: after a new final layout, renew it and commit it.
+handoff-sdc: $(FINAL_STAMP)
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_SDC_DIR)
+	@$(call handoff_budgets,$(HANDOFF_SDC_DIR))
+	@echo "handoff-sdc: wrote $(HANDOFF_SDC_DIR)"
+
+# Each check of the hand-off fails on its bad input, and for the reason it was made with.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+handoff-bad: $(FINAL_STAMP)
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/constraints
+	@if $(PYTHON) scripts/handoff_lef_check.py tests/cases/handoff_bad.lef --macro $(DESIGN) --def $(FINAL_DEF) \
+	    --sources $(SOURCES_CONFIG) --layers $(HANDOFF_METALS) > $(HANDOFF_BAD)/lef.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/lef.log; echo "handoff-bad: the bad abstract passed"; exit 1; fi
+	@for reason in "edge in_valid" "layer out_valid" "supply VSS" "obstruction V7"; do \
+	    grep -q "FAIL $$reason" $(HANDOFF_BAD)/lef.log || \
+	    { cat $(HANDOFF_BAD)/lef.log; echo "handoff-bad: no '$$reason' failure"; exit 1; }; done
+	@echo "handoff-bad: the abstract check failed as expected"
+	@if $(PYTHON) scripts/handoff_netlist_check.py $(BUILD)/final/$(DESIGN).v --lef $(BUILD)/final/$(DESIGN).lef \
+	    --module $(DESIGN) --supplies $(HANDOFF_SUPPLIES) > $(HANDOFF_BAD)/netlist.log 2>&1 \
+	    || ! grep -q "FAIL supply VDD" $(HANDOFF_BAD)/netlist.log; then \
+	    cat $(HANDOFF_BAD)/netlist.log; echo "handoff-bad: a netlist without supplies passed"; exit 1; fi
+	@echo "handoff-bad: the netlist check failed as expected"
+	@if $(PYTHON) scripts/handoff_sdc.py --sdc tests/cases/handoff_bad.sdc --mode func --corner slow \
+	    --arrivals tests/cases/handoff_bad_slacks/arrivals_func_slow.tsv \
+	    --flat tests/cases/handoff_bad_slacks/flat_func_slow.tsv --layout bad --out $(HANDOFF_BAD)/bad.sdc > $(HANDOFF_BAD)/sdc.log 2>&1 \
+	    || ! grep -q "is not a clock anchor" $(HANDOFF_BAD)/sdc.log; then \
+	    cat $(HANDOFF_BAD)/sdc.log; echo "handoff-bad: an unresolved budget passed"; exit 1; fi
+	@echo "handoff-bad: the SDC generator failed as expected"
+	@if $(PYTHON) scripts/handoff_compare.py --work tests/cases/handoff_bad_slacks --modes func --corners slow \
+	    --tolerance $(HANDOFF_TOLERANCE_PS) --clocks core_clk --out $(HANDOFF_BAD)/consistency.txt \
+	    > $(HANDOFF_BAD)/consistency.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/consistency.log; echo "handoff-bad: the bad slacks passed"; exit 1; fi
+	@for reason in "in_ready is missing" "setup of in_valid"; do \
+	    grep -q "$$reason" $(HANDOFF_BAD)/consistency.log || \
+	    { cat $(HANDOFF_BAD)/consistency.log; echo "handoff-bad: no '$$reason' failure"; exit 1; }; done
+	@echo "handoff-bad: the consistency check failed as expected"
+	@cp $(BUILD)/final/$(DESIGN).lef $(HANDOFF_BAD)/views/$(DESIGN).lef
+	@head -c 200000 $(BUILD)/final/$(DESIGN)_slow.lib > $(HANDOFF_BAD)/views/$(DESIGN)_slow.lib
+	@touch $(HANDOFF_BAD)/views/constraints/func_slow.sdc
+	@$(PYTHON) scripts/handoff_top.py $(BUILD)/final/$(DESIGN).lef --macro $(DESIGN) --top $(DESIGN)_top \
+	    --out $(HANDOFF_BAD)/$(DESIGN)_top.v > /dev/null
+	@if MODE=func CORNER=slow HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_KIT=$(KIT_DIR) HANDOFF_WORK=$(HANDOFF_BAD) \
+	    $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_BAD)/views.log 2>&1; then \
+	    tail -20 $(HANDOFF_BAD)/views.log; echo "handoff-bad: a cut-off timing view was loaded"; exit 1; fi
+	@grep -q "syntax error" $(HANDOFF_BAD)/views.log || \
+	    { tail -20 $(HANDOFF_BAD)/views.log; echo "handoff-bad: the views failed, but not on the cut-off Liberty"; exit 1; }
+	@echo "handoff-bad: the views failed to load as expected"
+	@if $(PYTHON) flow/kit.py --platform $(HANDOFF_BAD)/no_platform --out $(HANDOFF_BAD)/kit \
+	    > $(HANDOFF_BAD)/kit.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/kit.log; echo "handoff-bad: the stack script ran without a platform"; exit 1; fi
+	@echo "handoff-bad: the stack script failed as expected"
+	@mkdir -p $(HANDOFF_BAD)/sdc && cp $(HANDOFF_SDC_DIR)/*.sdc $(HANDOFF_BAD)/sdc/
+	@echo "set_load 5 [get_ports out_valid]" >> $(HANDOFF_BAD)/sdc/func_slow.sdc
+	@if diff -r $(HANDOFF_SDC_DIR) $(HANDOFF_BAD)/sdc > /dev/null; then \
+	    echo "handoff-bad: a changed budget was not seen"; exit 1; fi
+	@echo "handoff-bad: the stale SDC was seen as expected"
