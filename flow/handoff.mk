@@ -16,6 +16,9 @@ FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 # Every port and check of the views must come within this of flat timing of the same layout.
 HANDOFF_TOLERANCE_PS := 3
 
+# A sign-off run of the same layout, whose port slacks consistency.txt also lists where it exists
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+
 .PHONY: handoff handoff-sdc handoff-bad
 
 # A step's output goes to its log, and only a failure prints it.
@@ -84,6 +87,7 @@ handoff: $(GDS_STAMP) handoff-bad
 	$(PYTHON) scripts/handoff_compare.py --work $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) \
 	    --tolerance $(HANDOFF_TOLERANCE_PS) --clocks $(HANDOFF_CLOCKS) --resets $(HANDOFF_RESETS) \
 	    --label ", DEF $$(sha256sum $(FINAL_DEF) | cut -c1-12)" --out $(HANDOFF)/consistency.txt \
+	    $$(test -d $(SIGNOFF_RUN)/timing && echo --signoff $(SIGNOFF_RUN)) \
 	    > $(HANDOFF_WORK)/consistency.log || { cat $(HANDOFF_WORK)/consistency.log; exit 1; } && \
 	tail -1 $(HANDOFF)/consistency.txt && \
 	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS && \

@@ -9,6 +9,7 @@ from pathlib import Path
 
 GROUPS = [("in_*", "intake"), ("out_*", "descriptor"), ("s_axi_*", "AXI4-Lite"), ("scan_*", "scan")]
 CHECKS = [("setup_ps", "setup"), ("hold_ps", "hold")]
+CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 # Ports whose slack is no port budget, so that the views cannot be held to flat timing there
 SET_ASIDE = {
@@ -98,6 +99,48 @@ def compare(mode, corner, flat, views, clocks, resets, tolerance):
     return rows, failures, compared, untimed
 
 
+def signoff_slacks(path, ports):
+    """{port: {side: ps}} from a sign-off run's timing facts: exact at outputs, and at inputs only
+    where the port starts the worst path of an endpoint."""
+    found = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack" or len(fields) < 7:
+                continue
+            side, top, value, end, start = fields[1], fields[3], float(fields[4]) * 1000, fields[5], fields[6]
+            port = end if top == "1" else start
+            if port in ports:
+                sides = found.setdefault(port, {})
+                sides[side] = min(sides.get(side, value), value)
+    return found
+
+
+def against_signoff(mode, corner, flat, slacks, skipped):
+    rows = []
+    groups = {}
+    for port, row in flat.items():
+        group = group_of(port, row["direction"])
+        if group is None or port in skipped or port not in slacks:
+            continue
+        for column, check in CHECKS:
+            side = "max" if check == "setup" else "min"
+            if row[column] == "INF" or side not in slacks[port]:
+                continue
+            entry = groups.setdefault((group, check), [None, None, None, None])
+            mine, theirs = float(row[column]), slacks[port][side]
+            entry[0] = mine if entry[0] is None else min(entry[0], mine)
+            entry[1] = theirs if entry[1] is None else min(entry[1], theirs)
+            entry[2] = theirs - mine if entry[2] is None else min(entry[2], theirs - mine)
+            entry[3] = theirs - mine if entry[3] is None else max(entry[3], theirs - mine)
+    order = [name for _, name in GROUPS]
+    for (group, check), entry in sorted(groups.items(), key=lambda item: (order.index(item[0][0].rsplit(" ", 1)[0]),
+                                                                          item[0][0], item[0][1] != "setup")):
+        rows.append([mode, corner, group, check, f"{entry[0]:.1f}", f"{entry[1]:.1f}",
+                     f"{entry[2]:+.1f} to {entry[3]:+.1f}"])
+    return rows
+
+
 def table(rows, header):
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip()]
@@ -116,13 +159,22 @@ def main():
     parser.add_argument("--clocks", nargs="*", default=[])
     parser.add_argument("--resets", nargs="*", default=[])
     parser.add_argument("--label", default="", help="the run that made the figures")
+    parser.add_argument("--signoff", type=Path, help="a sign-off run of the same layout, for comparison only")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     rows, failures, compared, untimed = [], [], 0, {}
+    signoff_rows, signoff_missing = [], []
     for mode in args.modes:
         for corner in args.corners:
             flat = read(args.work / f"flat_{mode}_{corner}.tsv")
+            if args.signoff:
+                facts = args.signoff / "timing" / mode / CORNER_NAMES[corner] / "sta.tsv"
+                if facts.is_file():
+                    signoff_rows += against_signoff(mode, corner, flat, signoff_slacks(facts, flat),
+                                                    set(args.clocks) | set(args.resets))
+                else:
+                    signoff_missing.append(f"{mode} {corner}")
             views = read(args.work / f"views_{mode}_{corner}.tsv")
             corner_rows, corner_failures, corner_compared, corner_untimed = compare(
                 mode, corner, flat, views, set(args.clocks), set(args.resets), args.tolerance)
@@ -148,6 +200,16 @@ def main():
     if aside:
         lines.append("Not compared:")
         lines += [f"  {port}: {reason}" for port, reason in aside]
+        lines.append("")
+    if args.signoff:
+        lines.append(f"Flat timing of the flow against the sign-off run in {args.signoff}, for comparison only. "
+                     "signoff_ps is the run's worst slack of the group, at outputs exact and at inputs only where a "
+                     "port starts an endpoint's worst path; the last column gives the range of signoff_ps less "
+                     "flat_ps over single ports.")
+        lines.append("")
+        lines += table(signoff_rows, ["mode", "corner", "ports", "check", "flat_ps", "signoff_ps", "signoff_less_flat_ps"])
+        if signoff_missing:
+            lines.append(f"The sign-off run has no timing of {', '.join(signoff_missing)}.")
         lines.append("")
     verdict = "FAIL" if failures else "PASS"
     lines += [f"  {failure}" for failure in failures[:50]]
