@@ -12,7 +12,7 @@ CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODE_NAMES = {"func": "functional mode", "shift": "scan shift mode", "capture": "scan capture mode"}
 
 # Lines of the project's constraints that only the sign-off command or the flow can run
-HELPER = re.compile(r"^source\s+/opt/signoff/\S+$")
+SIGNOFF_SOURCE = re.compile(r"^source\s+/opt/signoff/\S+$")
 ANCHOR = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
 COLLECTION = re.compile(r"^set\s+(\w+)\s+(\[get_ports\s.*\])$")
 FLOW_SWITCH = re.compile(r"^if\s+\{!\[info exists ::flow_\w+\]\s*\|\|\s*!\$::flow_\w+\}\s*\{$")
@@ -137,7 +137,7 @@ def convert(lines, arrivals, latency, ports):
                 flush(True)
             continue
 
-        if HELPER.match(text):
+        if SIGNOFF_SOURCE.match(text):
             flush(False)
             continue
 
