@@ -70,10 +70,19 @@ set pdn(m6_offset) 0.513
 set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.224
 set pdn(m7_pitch) 10.8
-set pdn(m7_offset) 2.0
+# At 7.6 um from the core edge a strap pair lies over each of the two residual columns.
+set pdn(m7_offset) 7.6
 set pdn(cut_pitch_m6_m7) 0.08
 set pdn(max_track_share) 0.20
 set pdn(feed_tile) 40.0
+
+# Dense M5 over the residual slices, which draw about 5 mW each on 8.4 x 33.6 um.
+set pdn(residual_m5_pitch) 1.08
+
+# Feed points: the first column of tiles ends at the west edge of the east residual column, so that
+# each residual column has a column of feed points over it. Columns 2 and 3 take their points off
+# centre, nearer bank 0's outer list column and bank 1's descriptor column, which have none nearby.
+set pdn(feed_x) {2 85.0 3 125.0}
 
 # Placement
 
@@ -91,6 +100,7 @@ set cts(wire_layer) M5
 set cts(root_buffer) BUFx12f_ASAP7_75t_SL
 set cts(buffers) BUFx12f_ASAP7_75t_SL
 set cts(macro_buffer) BUFx12f_ASAP7_75t_SL
+set cts(macro_gate) ICGx4_ASAP7_75t_SL
 set cts(cluster_size) 30
 set cts(cluster_diameter) 40
 set cts(ndr) root_only
@@ -119,9 +129,15 @@ set route(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Routed ECO
 
-set eco(setup_margin) 0
+# The repair reads global-route parasitics, and the routed, extracted wires came out up to 50 ps
+# slower on the paths it had just met, so it aims 30 ps above the target.
+set eco(setup_target) 0
+set eco(setup_margin) 30
 set eco(hold_margin) 2
-set eco(max_touched_share) 0.0
+# Up to this share of touched nets the ECO routes only those again. With 530 touched nets (0.6%)
+# a fresh route of every net left 33 violations that two more calls did not clear.
+set eco(max_touched_share) 0.02
+set eco(rounds) 3
 
 # Scan
 
