@@ -40,7 +40,7 @@ define stage
 	    $(STAMP) write $@ $(2) && echo "$(1): done in $$(( $$(date +%s) - start )) s"; fi
 endef
 
-.PHONY: ci-function ci-flow ci-early ci-checks
+.PHONY: ci-function ci-flow ci-early ci-checks ci-layout ci-judge ci-equiv
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
     image floorplan-image drop-map power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
@@ -277,10 +277,27 @@ layout-checks-bad: check-gds-bad check-straps-bad check-vt-bad
 # router violations of the last database (after the routed ECO), and the equivalence of the last netlist. Each own check also runs on its bad input.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-ci: ci-function ci-flow ci-early ci-checks equiv equiv-bad
+# The function checks run beside the layout flow, then the judges of the layout beside the
+# equivalence checks. Each pair stays within the machine's 15 cores: 8 layout threads and 6 for
+# sign-off, then 8 each for the simulator and the equivalence checker, which wait on each other
+# little.
+CI_SIGNOFF_CORES := 6
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j 2 ci-judge ci-equiv
+
+ci-layout: $(GDS_STAMP) $(CAPTURE_STAMP)
+
+ci-judge:
+	$(MAKE) --no-print-directory -j 1 ci-flow ci-early ci-checks
+
+ci-equiv:
+	$(MAKE) --no-print-directory -j 1 equiv equiv-bad
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	    --out $(BUILD)/signoff/ci-function
 
 ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP)
 	$(PYTHON) scripts/pending_gate.py $(BUILD)/eco/figures.txt \
@@ -293,7 +310,7 @@ ci-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/ci-early
 
 ci-checks: check check-bad check-gds check-straps check-vt layout-checks-bad check-sources check-sources-bad \
-    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad
+    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad handoff-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts \
