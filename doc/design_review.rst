@@ -153,6 +153,68 @@ that covers it. Test names are the testbench's runs (``+test=NAME``).
      - the capture-mode timing run of the flow (``make capture``), at the
        slow and fast corners on the routed layout
 
+Review of the closure change
+----------------------------
+
+The gating of the residual macros' clocks and the new feed array (see the
+specification, Power grid and Clock structure) changed the design after the
+first full pass, so they were reviewed the same way, by a reviewer who had no
+part in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - With ``rclk`` and ``wclk`` on two gated nets, the clock-tree stage
+       names the buffer of a macro by instance only, so the second pin of a
+       slice makes a name that exists. Once named apart, each slice hangs from a
+       gate output over a 134 um column and is clocked late, so hold at about
+       640 residual macro inputs and the read data path must be closed again.
+     - serious
+     - Buffers and nets named by instance and pin. A gate that clocks only
+       macros is sized up, placed among its buffers and fed from the tree net
+       that brings its macros to the mean register arrival.
+     - the clock-tree stage on the changed RTL; sign-off hold in ``func``
+       and ``shift`` at SS, TT and FF
+   * - CR-2
+     - The plan's fallback called a remaining miss a fault of the sign-off
+       command, although its configured behaviour adds the full-rate macro
+       figure to the Liberty power.
+     - serious
+     - Fallback removed. Sign-off's figure is the one to meet, and a miss
+       after three attempts stays a plain open item with its figure and cause.
+     - the whole sign-off's static drop check
+   * - CR-3
+     - Gating alone scales the drop by at best 5.1/9.0, so 7.28% gives at
+       least 4.1%, and the earlier aligned grid left the router hundreds of
+       violations. Residual column 1 straddled a feed tile boundary.
+     - serious
+     - A trial on a copy of the routed layout before the RTL change, with the
+       clock pins at half activity and the feed array moved so that both
+       residual columns lie under feed points.
+     - the trial's run record (runs ir-trial-route and ir-trial-signoff)
+   * - CR-4
+     - The write gate's enable is the intake's unregistered hand-off, which
+       crosses two units; the plan said both enables come from registers.
+     - minor
+     - Corrected. The gate's own setup at SS is checked and the path is listed
+       in the run record.
+     - sign-off setup at SS on the changed RTL
+   * - CR-5
+     - The plan forced both gates on with ``scan_mode`` while every other gate
+       takes ``scan_en``, so capture would treat the residual macros unlike the
+       rest of the block.
+     - minor
+     - Both gates take ``scan_en`` as their test enable, like every other gate.
+     - the capture-mode timing run, with the residual macros' clock pins among
+       its endpoints
+
 Results
 -------
 

@@ -202,8 +202,8 @@ final layout of fp45-eco. Pin shapes are 0.084 x 0.024 um on M4 and 0.024 x
 
 The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-a2050d4),
 so the chip's routing and grid can use those layers over it. The supply pins
-of the abstract are the block's M7 straps, 0.544 um wide, every 10.8 um for
-each net, and the chip's grid reaches them through V7.
+of the abstract are squares of 0.544 um on M7 at the feed points (see Power),
+where the chip's grid reaches the block's M7 straps through V7.
 
 Power
 -----
@@ -356,7 +356,8 @@ Clock gating
 The lanes, the banks (with their macros' clocks), the fetch unit, the builder,
 the intake and the control registers' source table and counters have 11
 instantiated clock gates, and synthesis added 2,413 gates on register enables
-(fp45-eco). Every gate is an ICG cell whose test enable is ``scan_en``, the
+(fp45-eco). Since commit b055058 the residual buffer has two more, one for its
+slices' read clocks and one for their write clocks, so 13 are instantiated. Every gate is an ICG cell whose test enable is ``scan_en``, the
 ``test_enable`` input of the ``clock_gate`` wrapper for the instantiated ones.
 In shift every gate is therefore transparent. In capture and in functional
 operation the gates follow their enables, which is what the ``func`` and
@@ -402,5 +403,229 @@ Some figures are estimates, or were not checked at all.
 Hand-off views
 --------------
 
-The list of hand-off views and their use follows the ``handoff`` target of the
-Makefile and is given here once that target's views are final.
+``make handoff`` writes the views of the final layout into ``build/handoff/``.
+That is the layout of commit a2050d4 (flow run fp45-eco, final DEF
+a1b30d02980f), the one that sign-off run signoff-a2050d4 read. Every view is
+checked as it is written, and the target fails on any check. It also runs each
+check once on a bad input first (``make handoff-bad``). At four threads the
+whole target takes about three and a half minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``waterfall_bsid.gds``
+     - the merged layout from the flow's GDS stage. The SRAM macros are empty
+       cells, so the chip's merge must supply their layouts. A scan of the
+       file finds no shape on M8, M9 or V7 to V9.
+   * - ``waterfall_bsid.lef``
+     - the abstract, 355.914 x 180.090 um. The signal pins are where the
+       floorplan put them (see Pins). VDD and VSS each have one 0.544 um
+       square on M7 at each of their 45 feed points, and M1 to M7 are
+       obstructed over the whole die.
+   * - ``waterfall_bsid_{slow,typical,fast}.lib``
+     - functional timing views at SS, TT and FF, written from the routed and
+       extracted layout in one session per corner. They hold the port arcs,
+       the setup and hold of the port registers and their clock-to-output,
+       against ``core_clk`` and ``axi_clk``.
+   * - ``waterfall_bsid_{shift,capture}_{slow,typical,fast}.lib``
+     - the same for scan shift and scan capture, against ``scan_clk``
+   * - ``waterfall_bsid.v``
+     - the routed netlist without fill, taps and decaps, for simulation and
+       timing
+   * - ``waterfall_bsid_physical.v``
+     - the netlist for the chip's LVS, with every cell and the VDD and VSS
+       ports and connections
+   * - ``waterfall_bsid_{slow,typical,fast}.spef``
+     - parasitics of the routed block. The kit has one set of RC rules, so
+       the three files are the same.
+   * - ``constraints/{func,shift,capture}_{slow,typical,fast}.sdc``
+     - the block's constraints for each mode and corner, with the port
+       budgets written out as figures (see below)
+   * - ``kit.py``, ``kit_outputs.txt``
+     - the stack set-up script and the list of the files that it writes
+   * - ``consistency.txt``
+     - port slacks of the views against flat timing of the layout
+   * - ``SHA256SUMS``
+     - checksums of all the files above
+
+Both netlists are checked to have exactly the abstract's 1,949 signal ports,
+and the LVS netlist also VDD and VSS with cell pins on them.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The block's own constraints give each budget as a delay outside the block,
+counted from the clock edge at a reference register near the mean insertion
+delay of the tree (integration notes, Port budgets). The sign-off command
+picks that register in each timing session, so the block's constraints source
+a file of the sign-off command. The hand-off SDC reads no file and names no
+register. Each budget is moved by the arrival of the clock at the reference
+register in a flat timing session of the final layout, with its SPEF, one
+session for each mode and corner.
+
+- An input's ``-max`` figure is the budget plus the late arrival at the
+  reference register, and its ``-min`` figure the budget plus the early
+  arrival.
+- An output's ``-max`` figure is the budget less the early arrival and less
+  the clock path that the output's worst path shares with the reference
+  register (the common path that flat timing credits). Its ``-min`` figure is
+  the budget less the late arrival plus that credit.
+- The arrivals are counted from the clock's source latency, which stays in
+  the SDC. That matters for ``axi_clk``, whose edge may come 0 to 60 ps after
+  ``core_clk``'s.
+
+Take the functional mode at SS as an example. ``core_clk`` reaches its
+reference register 311.4 ps (early) to 364.1 ps (late) after its pin, so the
+intake inputs get ``-max 664.1`` (300 + 364.1) and ``-min 311.4``. The
+descriptor outputs get ``-max 15.8`` (345 - 311.4 - 17.8 ps of common path),
+and ``out_valid``, whose worst path shares 34.2 ps, gets ``-max -0.5``.
+``axi_clk`` reaches its reference register 301.5 to 408.0 ps after its edge,
+source latency included, so the AXI4-Lite inputs get ``-max 1038.0``
+(690 + 408.0 - 60). A group's outputs share the figure that most of them have,
+and the others are listed on their own.
+
+.. list-table:: Clock arrival at the reference register, early / late, less source latency (DEF a1b30d02980f)
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``core_clk``
+     - 311.4 / 364.1 ps
+     - 235.3 / 273.9 ps
+     - 196.3 / 227.2 ps
+   * - func
+     - ``axi_clk``
+     - 301.5 / 348.0 ps
+     - 227.9 / 261.7 ps
+     - 188.2 / 215.0 ps
+   * - shift, capture
+     - ``scan_clk``
+     - 366.1 / 423.8 ps
+     - 271.5 / 313.7 ps
+     - 219.5 / 252.5 ps
+
+The SDC keeps the block's clocks, uncertainties, mode settings, drivers,
+loads and reset exceptions. It keeps the 5% derates too, because the views'
+clock-to-output arcs are written without them while their setup and hold arcs
+already hold them. The 10% derates of the SRAM macros are left out, since they
+name cells inside the block. Each file's first line says that it is generated
+and by what. The copies are committed with the project, and ``make handoff``
+fails when a new layout no longer gives the same figures. ``make
+handoff-sdc`` then writes them again for committing.
+
+Stack set-up script
+~~~~~~~~~~~~~~~~~~~
+
+``kit.py`` derives the seven-metal kit from an installed ASAP7 platform. It
+needs Python 3 alone:
+
+.. code-block:: sh
+
+   python3 kit.py --platform $FLOW_HOME/platforms/asap7 --out kit
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - contents
+   * - ``tech.lef``
+     - the technology LEF without M8, M9, V7 to V9, the pad layer and the vias
+       and rules that use them
+   * - ``layers.map``
+     - the LEF/DEF to GDS layer map for M1 to M7
+   * - ``asap7_7m.lyt``
+     - the KLayout technology with that map and the trimmed LEF
+   * - ``rc.tcl``
+     - ``set_layer_rc`` for M1 to M7 and V1 to V6
+   * - ``tracks.tcl``
+     - routing tracks of M1 to M7
+   * - ``kit.json``, ``kit.tcl``
+     - the paths of the cell and macro views, Liberty files by corner and the
+       GDS numbers of the removed layers, for Python and for Tcl
+
+``make handoff`` runs the copy in the hand-off folder on its own, and the
+GDS scan and the consistency run below read its outputs.
+
+Consistency of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A small top that instantiates the block is timed with the hand-off LEF,
+Liberty and SDC at each mode and corner, and every port's setup and hold slack
+is compared with flat timing of the final layout at the same corner. The
+tolerance is 3 ps on every port and check. All 27,960 checks of the three
+modes and corners pass, and the largest difference is 1.6 ps (hold of
+``in_header[574]`` at FF). Plain OpenSTA, given the same files, gave the same
+slacks in the functional mode at SS.
+
+.. list-table:: Worst port slack of each group, view / flat, functional mode (DEF a1b30d02980f)
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - intake in
+     - 38.9 / 38.9 ps
+     - 38.1 / 38.1 ps
+     - 165.7 / 165.7 ps
+     - 14.8 / 14.8 ps
+   * - intake out
+     - 66.1 / 66.4 ps
+     - 170.9 / 171.1 ps
+     - 181.7 / 181.9 ps
+     - 96.8 / 97.2 ps
+   * - descriptor in
+     - 8.0 / 8.0 ps
+     - 62.6 / 62.6 ps
+     - 126.8 / 126.8 ps
+     - 27.4 / 27.5 ps
+   * - descriptor out
+     - 33.2 / 33.6 ps
+     - 72.1 / 72.0 ps
+     - 151.7 / 151.9 ps
+     - 40.8 / 41.0 ps
+   * - AXI4-Lite in
+     - 69.9 / 70.0 ps
+     - 107.2 / 107.2 ps
+     - 350.9 / 350.9 ps
+     - 10.1 / 10.2 ps
+   * - AXI4-Lite out
+     - 317.8 / 318.4 ps
+     - 164.9 / 164.8 ps
+     - 499.7 / 500.2 ps
+     - 72.4 / 72.6 ps
+
+The clock ports and the resets are not compared. The views fold the
+synchronizers' clock latency into the reset arcs, so the reset bound reads
+about 300 ps looser at the top than in the block, where it was met with 553.4
+ps to spare (signoff-a2050d4).
+
+The flat timing above is the flow's own. Run signoff-a2050d4, which extracts
+its own parasitics and picks its own reference registers, reads the outputs
+differently. In the functional mode it gives the AXI4-Lite outputs 42 to 65 ps
+less slack and the descriptor outputs 5 to 46 ps more, while the inputs read
+at most 15 ps lower where the run shows them. In shift mode
+it gives the scan inputs up to 44 ps less hold slack. ``consistency.txt``
+lists both readings where a sign-off run of the same layout is at hand. Note
+that the views are the more optimistic reading at the AXI4-Lite outputs: their
+hold margin at FF is 72.4 ps in the views and 14.1 ps in signoff-a2050d4, so a
+top that clocks the interconnect early must keep to the smaller figure.
+
+Estimates
+~~~~~~~~~
+
+No timing path runs from a port to an SRAM pin or from an SRAM pin to a port,
+so the port arcs, the hand-off SDC and the consistency figures do not rest on
+the SRAM macros' typical-only views. What does rest on them is the block's
+internal timing behind the views: the register-to-macro and macro-to-register
+paths at SS and FF, among them the block's worst hold (+4.1 ps at FF into a
+bank 1 list macro, signoff-a2050d4). The worst internal setup path, which sets
+the views' minimum period of ``core_clk`` (671.1 ps at SS), runs between
+registers only.
