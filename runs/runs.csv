@@ -24,3 +24,6 @@ fp45-eco,2026-12-23,a2050d4,2,eco,9.9,0,9.2,0,0,60670,90648,64097,routed +12.2 p
 signoff-a2050d4,2026-12-23,a2050d4,2,sign-off,11.8,0,4.1,0,0,60670,90648,64097,whole sign-off with --record: slack and electrical pass; IR drop 7.28% and 7.30% open; shift-mode constraint audit timed out
 ir-trial-route,2026-12-23,a2050d4,2,detailed route,16.9,0,9.4,0,0,60670,89796,64097,trial grid (feed array around the residual columns; M7 7.6 um in; dense M5 over the residual slices) from the power grid onward on the netlist of a2050d4
 ir-trial-signoff,2026-12-23,a2050d4,2,sign-off power and ir,,,,,,60670,89796,64097,sign-off power and ir only on ir-trial-route at full activity: drop 4.64% and 4.53% (was 7.28% and 7.30%)
+gate-unlifted,2026-12-23,b055058,2,eco,-103.9,-537,10.2,0,0,61167,93188,64097,residual clocks gated but the gates left at a leaf: slices clocked up to 714 ps against a mean of 359.5; hold repair at the tree stopped at -259.8 ps; route -86.6 ps
+rel-ae1acaa-gr,2026-12-23,ae1acaa,2,global route,-205.0,,9.5,0,,61167,88308,64097,gates that clock only macros lifted up the tree: core_clk skew 58.5 ps at SS; clock tree stage +1.8 ps
+rel-ae1acaa-eco,2026-12-23,ae1acaa,2,eco,16.6,0,10.2,0,0,61167,88511,64097,route -93.7 ps; two ECO rounds on extracted wires (-14.7 then +16.6 ps) with the touched nets routed alone; clean checkout of ae1acaa for make signoff
