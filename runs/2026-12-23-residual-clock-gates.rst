@@ -117,3 +117,37 @@ the touched nets alone while they are at most 2% of the nets (commit ae1acaa).
 The second round's detailed route took 21 minutes for 132 touched nets (950
 violations on its first pass), against 3 minutes for the first round. The
 flow repeats exactly at eight threads, so CI pays it too.
+
+Gate enables and the macro paths
+--------------------------------
+
+Lifting the gates moves their clock pins up the tree, so their enables have
+less time. The write gate's enable is the intake's hand-off, which is not
+registered: it comes from the fetch unit's queue count through the intake
+(flow timing of the final database of rel-ae1acaa-eco with its SPEF, 5%
+derates):
+
+.. code-block:: text
+
+   Startpoint: u_policy_fetch.queue_count_q[2]$_DFF_P_
+   Endpoint: u_residual_buffer.u_write_clock_gate.u_icg
+             (rising clock gating-check end-point clocked by core_clk)
+     0.9  365.3 ^ u_policy_fetch.queue_count_q[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    11.3  749.6 v u_residual_buffer.u_write_clock_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL)
+     2.9  893.0 ^ u_residual_buffer.u_write_clock_gate.u_icg/CLK (ICGx4_ASAP7_75t_SL)
+   -49.9  846.6   library setup time
+            97.0   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (rel-ae1acaa-eco, flow timing)
+     - slack
+   * - write gate enable, setup at SS
+     - +97.0 ps
+   * - read gate enable (``read_q``), setup at SS
+     - +131.6 ps
+   * - residual macro inputs, hold at FF (worst, ``g_slice[4]`` from the intake's header register)
+     - +21.3 ps
+   * - residual read data into ``residual_q``, setup at SS
+     - +293.7 ps
