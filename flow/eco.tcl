@@ -20,22 +20,40 @@ report_stage eco before_
 
 # Each round repairs on the extracted wires of the round before. The router's wires come out slower
 # than the repair's estimate, so one round left 48 ps of a 94 ps miss.
-for {set round 1} {$round <= $eco(rounds)} {incr round} {
+# Slew counts too: the repair estimates wires from the placement, which reads a long net short, so
+# the rounds of ae1acaa met setup and hold and left 7 pins over the slew limit on one long net.
+for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
     set setup_slack [scene_slack slow max]
     set hold_slack [scene_slack fast min]
-    if {$setup_slack >= $eco(setup_target) && $hold_slack >= $eco(hold_margin)} {
-        puts [format "eco: setup %.1f ps and hold %.1f ps need no repair" $setup_slack $hold_slack]
+    set slew_pins [sta::max_slew_violation_count]
+    set timing_met [expr {$setup_slack >= $eco(setup_target) && $hold_slack >= $eco(hold_margin)}]
+    if {$timing_met && $slew_pins == 0} {
+        puts [format "eco: setup %.1f ps, hold %.1f ps and slew need no repair" $setup_slack $hold_slack]
         if {$round == 1} { file copy -force $build/route/drc.rpt $build/eco/drc.rpt }
         break
     }
-    puts [format "eco: round %d from setup %.1f ps and hold %.1f ps" $round $setup_slack $hold_slack]
+    if {$round > $eco(rounds)} {
+        puts [format "eco: after %d rounds setup %.1f ps, hold %.1f ps, %d pins over a slew limit" \
+            $eco(rounds) $setup_slack $hold_slack $slew_pins]
+        break
+    }
+    puts [format "eco: round %d from setup %.1f ps, hold %.1f ps and %d pins over a slew limit" \
+        $round $setup_slack $hold_slack $slew_pins]
     set before [netlist_snapshot]
     remove_fillers
     global_route -start_incremental
-    # Extracted wires break slew limits that the estimates met, so limits are repaired first.
+    # Nets over a slew limit on the extracted wires are split where the wires are, before the
+    # repair's own estimates take over the timing.
+    if {$slew_pins > 0} {
+        set buffers [split_slew_nets $build/eco/slew_round$round.rpt $eco(slew_buffer)]
+        puts "eco: $buffers nets split for slew"
+    }
     repair_design
-    repair_timing -setup -setup_margin $eco(setup_margin)
-    repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+    # A round for slew alone leaves timing that is met as it is.
+    if {!$timing_met} {
+        repair_timing -setup -setup_margin $eco(setup_margin)
+        repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+    }
     vt_guard
     detailed_placement
     check_placement -verbose

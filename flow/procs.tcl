@@ -240,3 +240,98 @@ proc report_route {stage drc_file} {
     close $figures
     puts "route: $total violations left in $drc_file"
 }
+
+# Pins over a slew limit on the current parasitics, from the violator report; a line that looks like a
+# violation but does not parse stops the stage.
+proc slew_violators {report} {
+    report_check_types -max_slew -violators > $report
+    set pins {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![string match "*VIOLATED*" $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            close $in
+            error "slew report line not understood: $line"
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        if {$pin eq ""} {
+            close $in
+            error "slew report names $name, which is neither a pin nor a port"
+        }
+        lappend pins $pin
+    }
+    close $in
+    return $pins
+}
+
+# A pin's place in database units: the middle of its shapes, or a port's first pin.
+proc pin_xy {pin} {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || $term eq ""} {
+        set term [sta::sta_to_db_port [get_ports [get_full_name $pin]]]
+        lassign [$term getFirstPinLocation] ok x y
+    } else {
+        lassign [$term getAvgXY] ok x y
+    }
+    if {!$ok} { error "no place for pin [get_full_name $pin]" }
+    return [list $x $y]
+}
+
+# An instance's output pin or an input port drives its net.
+proc is_driver {pin} {
+    set term [sta::sta_to_db_pin $pin]
+    set direction [get_property $pin direction]
+    if {$term eq "NULL" || $term eq ""} { return [expr {$direction eq "input"}] }
+    return [expr {$direction eq "output"}]
+}
+
+# Nets that break a slew limit on extracted wires: the repair's estimates read them short, so it
+# does not see them. Each such signal net gets one buffer half-way from its driver to the centre of
+# its late loads, driving those loads (all loads where the driver's own pin is over). Clock nets are
+# left to the clock tree. Returns the number of buffers.
+proc split_slew_nets {report buffer_cell} {
+    set by_net [dict create]
+    foreach pin [slew_violators $report] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set name [get_full_name $net]
+        dict lappend by_net $name $pin
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {name pins} $by_net {
+        set net [get_nets $name]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+        set driver ""
+        set loads {}
+        foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+            if {[is_driver $pin]} { set driver $pin } else { lappend loads $pin }
+        }
+        if {$driver eq ""} continue
+        set late {}
+        foreach pin $pins {
+            if {[is_driver $pin]} { set late $loads; break }
+            lappend late $pin
+        }
+        if {[llength $late] == 0} continue
+        lassign [pin_xy $driver] x0 y0
+        set sx 0.0
+        set sy 0.0
+        foreach pin $late {
+            lassign [pin_xy $pin] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set n [llength $late]
+        set x [expr {($x0 + $sx / $n) / 2.0 / $dbu}]
+        set y [expr {($y0 + $sy / $n) / 2.0 / $dbu}]
+        incr count
+        insert_buffer -buffer_cell $buffer_cell -load_pins $late -location [list $x $y] \
+            -buffer_name eco_slew_buf -net_name eco_slew_net
+        puts [format "eco: net %s split at (%.2f, %.2f) before %d of %d loads" $name $x $y $n [llength $loads]]
+    }
+    return $count
+}

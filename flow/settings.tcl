@@ -137,7 +137,9 @@ set eco(hold_margin) 2
 # Up to this share of touched nets the ECO routes only those again. With 530 touched nets (0.6%)
 # a fresh route of every net left 33 violations that two more calls did not clear.
 set eco(max_touched_share) 0.02
-set eco(rounds) 3
+set eco(rounds) 4
+# Buffer that splits a net which is over a slew limit on its extracted wires
+set eco(slew_buffer) BUFx4f_ASAP7_75t_R
 
 # Scan
 
