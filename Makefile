@@ -42,7 +42,7 @@ endef
 
 .PHONY: ci-function ci-flow ci-early ci-checks ci-layout ci-judge ci-equiv
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
-    image floorplan-image drop-map power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
+    image floorplan-image drop-map drop-map-idle power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
 FORCE:
 
@@ -211,6 +211,22 @@ IR_RUN ?= $(BUILD)/signoff/$(DESIGN)
 drop-map: $(KIT_STAMP)
 	$(PYTHON) scripts/drop_map.py --run $(IR_RUN) --kit $(KIT_DIR)/kit.json --sources $(SOURCES_CONFIG) \
 	    --limits signoff/$(DESIGN).limits.toml --png $(BUILD)/ir_drop.png --report $(BUILD)/feed_currents.txt
+
+# The same at idle: sign-off's power and drop analyses of the final layout with the bench's idle
+# window in place of the workload's, from a copy of the configuration that differs only there. The
+# copy keeps the configuration's file name, so that the pending list applies to it as it stands.
+
+IDLE_CONFIG := $(BUILD)/checks/idle/$(DESIGN).toml
+IDLE_RUN := $(BUILD)/signoff/idle
+drop-map-idle: $(GDS_STAMP)
+	@mkdir -p $(dir $(IDLE_CONFIG))
+	$(PYTHON) scripts/idle_config.py $(SIGNOFF_CONFIG) --test idle --from-figure idle_from_ns \
+	    --to-figure idle_to_ns > $(IDLE_CONFIG)
+	signoff run $(IDLE_CONFIG) --only power,ir --out $(IDLE_RUN) || \
+	    echo "drop-map-idle: the idle analysis did not pass; its currents are read as they stand"
+	$(PYTHON) scripts/drop_map.py --run $(IDLE_RUN) --kit $(KIT_DIR)/kit.json --sources $(SOURCES_CONFIG) \
+	    --limits signoff/$(DESIGN).limits.toml --png $(BUILD)/ir_drop_idle.png \
+	    --report $(BUILD)/feed_currents_idle.txt
 
 # Checks
 

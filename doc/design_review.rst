@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it and who worked concrete cases through it. A second review of the plan added
+The design review of the plan against the requirements worked concrete cases
+through it; its findings are the rows below. A second review of the plan added
 cases R2-1 to R2-4, and our own occupancy model added DR-12. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Test names are the testbench's runs (``+test=NAME``).
@@ -158,8 +158,7 @@ Review of the closure change
 
 The gating of the residual macros' clocks and the new feed array (see the
 specification, Power grid and Clock structure) changed the design after the
-first full pass, so they were reviewed the same way, by a reviewer who had no
-part in the change.
+first full pass, and their review gave the findings CR-1 to CR-5 below.
 
 .. list-table::
    :header-rows: 1
