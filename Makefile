@@ -42,7 +42,7 @@ endef
 
 .PHONY: ci-function ci-flow ci-early ci-checks ci-layout ci-judge ci-equiv
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
-    image floorplan-image drop-map drop-map-idle power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
+    image floorplan-image drop-map drop-map-idle capture-signoff power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
 FORCE:
 
@@ -157,6 +157,20 @@ $(CAPTURE_STAMP): $(FINAL_STAMP) FORCE
 	    CORNER=slow $(PNR_RUN) flow/capture_timing.tcl; slow=$$?; \
 	    CORNER=fast $(PNR_RUN) flow/capture_timing.tcl && exit $$slow)
 
+# The same on the parasitics that a sign-off run extracted, once it has them
+SIGNOFF_SPEF_DIR = $(BUILD)/signoff/$(DESIGN)/parasitics
+CAPTURE_SIGNOFF_DIR = $(BUILD)/checks/capture_signoff
+capture-signoff: $(FINAL_STAMP)
+	@test -f $(SIGNOFF_SPEF_DIR)/SS.spef && test -f $(SIGNOFF_SPEF_DIR)/FF.spef || \
+	    { echo "capture-signoff: no sign-off parasitics in $(SIGNOFF_SPEF_DIR)"; exit 1; }
+	@mkdir -p $(CAPTURE_SIGNOFF_DIR)
+	CORNER=slow CAPTURE_SPEF=$(SIGNOFF_SPEF_DIR)/SS.spef CAPTURE_REPORT_DIR=$(CAPTURE_SIGNOFF_DIR) \
+	    $(PNR_RUN) flow/capture_timing.tcl > $(CAPTURE_SIGNOFF_DIR)/slow.log 2>&1; slow=$$?; \
+	    CORNER=fast CAPTURE_SPEF=$(SIGNOFF_SPEF_DIR)/FF.spef CAPTURE_REPORT_DIR=$(CAPTURE_SIGNOFF_DIR) \
+	    $(PNR_RUN) flow/capture_timing.tcl > $(CAPTURE_SIGNOFF_DIR)/fast.log 2>&1; fast=$$?; \
+	    tail -1 $(CAPTURE_SIGNOFF_DIR)/slow.log $(CAPTURE_SIGNOFF_DIR)/fast.log; \
+	    test $$slow -eq 0 -a $$fast -eq 0
+
 # Hand-off views for the level above
 
 include flow/handoff.mk
@@ -164,7 +178,7 @@ include flow/handoff.mk
 # Sign-off reads the final DEF and GDS named in its configuration. The project's own checks run
 # after it whatever its verdict, and either one failing fails the target. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, which must then be committed.
-OWN_CHECKS := capture check check-gds check-straps check-vt check-sources checks
+OWN_CHECKS := capture capture-signoff check check-gds check-straps check-vt check-sources checks
 SIGNOFF_FLAGS ?=
 signoff: $(GDS_STAMP)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); verdict=$$?; \

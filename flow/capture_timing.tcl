@@ -9,9 +9,18 @@ read_kit $corner
 read_db $build/final/$design.odb
 set ::clock_tree_built 1
 read_sdc $capture_sdc
-read_spef $build/final/${design}_$corner.spef
+# The flow's own parasitics, or sign-off's where CAPTURE_SPEF names them
+if {[info exists ::env(CAPTURE_SPEF)]} {
+    set spef $::env(CAPTURE_SPEF)
+    set report_dir $::env(CAPTURE_REPORT_DIR)
+} else {
+    set spef $build/final/${design}_$corner.spef
+    set report_dir $build/final
+}
+read_spef $spef
+report_parasitic_annotation > $report_dir/annotation_$corner.rpt
 
-set report $build/final/capture_$corner.rpt
+set report $report_dir/capture_$corner.rpt
 report_checks -path_delay max -group_path_count 5 > $report
 report_checks -path_delay min -group_path_count 5 >> $report
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
