@@ -42,7 +42,7 @@ endef
 
 .PHONY: ci-function ci-flow ci-early ci-checks ci-layout ci-judge ci-equiv
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
-    image floorplan-image drop-map drop-map-idle power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
+    image floorplan-image drop-map drop-map-idle ir-trial power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
 FORCE:
 
@@ -211,6 +211,20 @@ IR_RUN ?= $(BUILD)/signoff/$(DESIGN)
 drop-map: $(KIT_STAMP)
 	$(PYTHON) scripts/drop_map.py --run $(IR_RUN) --kit $(KIT_DIR)/kit.json --sources $(SOURCES_CONFIG) \
 	    --limits signoff/$(DESIGN).limits.toml --png $(BUILD)/ir_drop.png --report $(BUILD)/feed_currents.txt
+
+# Static drop trial of a grid variant on a copy of the final layout, with a sign-off run's loads
+# (IR_VARIANT base, a, b, c, d or e). It reads the final layout as it stands and rebuilds nothing.
+
+IR_VARIANT ?= base
+IR_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+IR_OUT ?= $(BUILD)/ir_trial/$(IR_VARIANT)
+ir-trial:
+	@test -f $(BUILD)/final/$(DESIGN).odb || { echo "ir-trial: no $(BUILD)/final/$(DESIGN).odb"; exit 1; }
+	@test -f $(IR_SIGNOFF)/power/instances.tsv || { echo "ir-trial: no $(IR_SIGNOFF)/power/instances.tsv"; exit 1; }
+	mkdir -p $(IR_OUT)
+	IR_VARIANT=$(IR_VARIANT) IR_SIGNOFF=$(IR_SIGNOFF) IR_OUT=$(IR_OUT) $(PNR_RUN) flow/ir_trial.tcl \
+	    > $(IR_OUT)/ir_trial.log 2>&1 || { tail -20 $(IR_OUT)/ir_trial.log; exit 1; }
+	cat $(IR_OUT)/ir_trial.rpt
 
 # The same at idle: sign-off's power and drop analyses of the final layout with the bench's idle
 # window in place of the workload's, from a copy of the configuration that differs only there. The
