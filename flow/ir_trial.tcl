@@ -2,6 +2,8 @@
 
 source flow/settings.tcl
 
+# Variants: a dense M5 in the residual channel, b M6 every 4.32 um and M7 every 7.2 um, c both,
+# d a with b west of x = 50 um, e a with the M7 of b alone
 set variant $::env(IR_VARIANT)
 set signoff_run $::env(IR_SIGNOFF)
 set out $::env(IR_OUT)

@@ -182,12 +182,12 @@ Cost
      - 26.9%
 
 For ir3-c that is 41 M6 straps per net in place of 33, and 48 M7 straps in
-place of 32, both under the 20% cap. The channel gives another fifth of its
-M5 tracks to the grid, and its M3 and M4 get a via stack on every rail each 1.08 um.
-The channel carries the residual slices' clock leaves and their data into the
-columns. The M7 pattern moves, so the grid script would choose 35 of the 45
-feed points per net anew, up to 3.6 um from today's, and the sources file
-would change with it.
+place of 32, both under the 20% cap. The channel gives another fifth of its M5
+tracks to the grid, and its M3 and M4 get a via stack on every rail each 1.08
+um. The channel carries the residual slices' clock leaves and their data into
+the columns. The M7 pattern moves, so the grid script would choose 35 of the 45
+feed points per net anew, up to 3.6 um from today's, and the sources file would
+change with it.
 
 Not checked
 -----------
