@@ -276,3 +276,29 @@ check) and in the four-state simulator.
    * - R2-4
      - setup +548.3 and +625.0 ps, hold +27.8 and +9.2 ps at SS and FF
      - fp45-eco capture
+   * - CR-1
+     - the clock-tree stage names the buffers by pin and lifts both residual
+       gates: core_clk 338.7 to 397.2 ps at SS, the slices' clocks at 368.8
+       and 372.6 ps against a mean of 359.5; sign-off hold func +25.1, +15.7
+       and +9.8 ps, shift +25.1, +15.0 and +6.9 ps at SS, TT and FF; residual
+       macro inputs +91.6 ps at SS and +19.4 ps at FF, read data into
+       ``residual_q`` +298.9 ps setup at SS (timer on sign-off's parasitics)
+     - rel-ae1acaa-gr (repeated exactly by signoff-09e85b1), signoff-09e85b1
+   * - CR-2
+     - open: 3.47% on VDD and 3.55% on VSS, a plain open item with its
+       figure and cause
+     - signoff-09e85b1
+   * - CR-3
+     - the trial read 4.64% and 4.53% at full activity and 3.01% in the model
+       at half; after the gates sign-off reads 3.47% and 3.55%; the third
+       trial's grid reads 2.75% and 2.58% in the model and is not built yet
+     - ir-trial-signoff, signoff-09e85b1, ir3-c
+   * - CR-4
+     - write gate ``ENA`` +100.4 ps at SS from ``u_intake.slot_busy_q``, read
+       gate +141.2 ps (timer on sign-off's parasitics)
+     - signoff-09e85b1
+   * - CR-5
+     - in capture mode the slices' inputs are timed against ``wclk`` under
+       scan_clk (setup +4,406 ps, hold +91.6 ps at SS) and the write gate's
+       ``ENA`` is an endpoint (+4,411 ps)
+     - signoff-09e85b1 capture on sign-off's parasitics
