@@ -1,24 +1,26 @@
 name,figure,value
 waterfall_bsid,bench_chain_step_cycles,4
 waterfall_bsid,bench_clear_cycles,258
+waterfall_bsid,bench_commit_response_edges,10
 waterfall_bsid,bench_depth3_latency_cycles,19
 waterfall_bsid,bench_headers_per_cycle,0.5
 waterfall_bsid,bench_idle_from_ns,209.76
 waterfall_bsid,bench_idle_to_ns,2279.76
 waterfall_bsid,bench_lanes,2
+waterfall_bsid,bench_read_response_edges,8
 waterfall_bsid,bench_steady_from_ns,4550.2
 waterfall_bsid,bench_steady_to_ns,5654.2
-waterfall_bsid,cell_area_um2,15190.1
+waterfall_bsid,cell_area_um2,15007.9
 waterfall_bsid,core_area_um2,61799.7
 waterfall_bsid,die_area_um2,64096.6
 waterfall_bsid,excepted_endpoints,8
 waterfall_bsid,exceptions,8
-waterfall_bsid,hold_slack_ns,0.004101
+waterfall_bsid,hold_slack_ns,0.00685
 waterfall_bsid,max_delays_ns,0.68966
 waterfall_bsid,period_ns,0.68966
-waterfall_bsid,power_mw,230.815
-waterfall_bsid,setup_slack_ns,0.011799
-waterfall_bsid,synth_cells,61038
+waterfall_bsid,power_mw,197.012
+waterfall_bsid,setup_slack_ns,0.016622
+waterfall_bsid,synth_cells,61139
 waterfall_bsid,throughput_ratio,1
-waterfall_bsid,timed_endpoints,98263
-waterfall_bsid,wire_length_um,1.38324e+06
+waterfall_bsid,timed_endpoints,98267
+waterfall_bsid,wire_length_um,1.3878e+06
