@@ -168,7 +168,7 @@ capture-signoff: $(FINAL_STAMP)
 	    $(PNR_RUN) flow/capture_timing.tcl > $(CAPTURE_SIGNOFF_DIR)/slow.log 2>&1; slow=$$?; \
 	    CORNER=fast CAPTURE_SPEF=$(SIGNOFF_SPEF_DIR)/FF.spef CAPTURE_REPORT_DIR=$(CAPTURE_SIGNOFF_DIR) \
 	    $(PNR_RUN) flow/capture_timing.tcl > $(CAPTURE_SIGNOFF_DIR)/fast.log 2>&1; fast=$$?; \
-	    tail -1 $(CAPTURE_SIGNOFF_DIR)/slow.log $(CAPTURE_SIGNOFF_DIR)/fast.log; \
+	    tail -n 1 $(CAPTURE_SIGNOFF_DIR)/slow.log $(CAPTURE_SIGNOFF_DIR)/fast.log; \
 	    test $$slow -eq 0 -a $$fast -eq 0
 
 # Hand-off views for the level above
