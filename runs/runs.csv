@@ -27,3 +27,10 @@ ir-trial-signoff,2026-12-23,a2050d4,2,sign-off power and ir,,,,,,60670,89796,640
 gate-unlifted,2026-12-23,b055058,2,eco,-103.9,-537,10.2,0,0,61167,93188,64097,residual clocks gated but the gates left at a leaf: slices clocked up to 714 ps against a mean of 359.5; hold repair at the tree stopped at -259.8 ps; route -86.6 ps
 rel-ae1acaa-gr,2026-12-23,ae1acaa,2,global route,-205.0,,9.5,0,,61167,88308,64097,gates that clock only macros lifted up the tree: core_clk skew 58.5 ps at SS; clock tree stage +1.8 ps
 rel-ae1acaa-eco,2026-12-23,ae1acaa,2,eco,16.6,0,10.2,0,0,61167,88511,64097,route -93.7 ps; two ECO rounds on extracted wires (-14.7 then +16.6 ps) with the touched nets routed alone; clean checkout of ae1acaa for make signoff
+signoff-09e85b1,2026-12-23,09e85b1,2,sign-off,16.6,0,6.9,0,0,61139,88523,64097,make signoff with --record from a clean checkout: SIGNOFF OPEN on the static drop alone (3.47% and 3.55%); ECO met slew in three rounds (flow +25.2 ps)
+ir3-base,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,unchanged layout of signoff-09e85b1: model 3.36% VDD / 3.44% VSS against sign-off 3.47% / 3.55%; worst cell read 0.87 / 0.73 mV low
+ir3-a,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,dense M5 in residual channel: model 3.06% VDD / 3.03% VSS; corrected 2.94% / 2.93% at south-edge clock buffers x=195; channel M5 share 26.9%
+ir3-b,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,M6 4.32 um M7 7.2 um whole core: model 3.03% VDD / 2.89% VSS; corrected 3.14% / 2.99% in the channel; M6 17.9% M7 15.7%
+ir3-c,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,a+b: model 2.89% VDD / 2.62% VSS; corrected 2.75% / 2.58%; M6 17.9% M7 15.7% channel M5 26.9%; not routed
+ir3-d,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,a + denser M6/M7 west of x=50: model 3.06% VDD / 3.03% VSS; corrected 2.94% / 2.95%; M6 17.9% west 14.4% east
+ir3-e,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,a + M7 7.2 um whole core: model 3.10% VDD / 2.91% VSS; corrected 2.95% / 2.82%; M6 14.4% M7 15.7%
