@@ -442,7 +442,12 @@ specification's full-rate figure. For a residual slice that was 7.8 + 1.2 mW
 while its two clock pins toggled every cycle, and 7.28% of drop at the residual
 columns on the first grid. The slices' clocks are now gated (see Clock
 structure), and the grid above was chosen on a trial of both changes on the
-routed layout (see the run records).
+routed layout (see the run records). With both, the sign-off from a clean
+checkout (run signoff-09e85b1) still reads 3.47% on VDD and 3.55% on VSS, at
+clock leaf buffers in the 10 um channel between the residual columns, which
+gets only the core M5. In the trial model, dense M5 over that channel with M6
+every 4.32 um and M7 every 7.2 um reads 2.75% and 2.58% (run ir3-c), for 17.9%
+and 15.7% of the M6 and M7 tracks. That grid is not built yet.
 
 Clock structure
 ---------------
