@@ -1,24 +1,26 @@
 waterfall-bsid integration notes
 ================================
 
-waterfall-bsid is one flat block of 90,648 cells and 28 SRAM macros on the
-seven-metal ASAP7 stack (M8 and M9 removed), closed at 1.45 GHz on a die of
+waterfall-bsid is one flat block of 88,523 placed cells and 28 SRAM macros on
+the seven-metal ASAP7 stack (M8 and M9 removed), closed at 1.45 GHz on a die of
 355.914 x 180.090 um. The chip places eight copies, one per ingress pipeline.
 These notes are for the owner of the level above and give what the block
 needs from its surroundings and what it was checked for. The ports, formats,
 registers and resets are specified in the waterfall-bsid interface document.
 
 Every figure names the run that gave it. The layout is that of commit
-a2050d4. Its flow runs are fp45-gr (global routing) and fp45-eco (the routed
-ECO, whose database is the final one), and its whole sign-off is run
-signoff-a2050d4. The run table is ``runs/runs.csv``.
+09e85b1, built and signed off from a clean checkout in run signoff-09e85b1.
+Its flow stages up to routing repeat run rel-ae1acaa-gr exactly, and the
+database of its routed ECO is the final one. The run table is
+``runs/runs.csv``.
 
 .. image:: ../runs/waterfall_bsid_floorplan.png
    :width: 900
-   :alt: floorplan of run fp45-eco: residual slices R0 to R7 at the west edge,
-         banks 0 and 1 and banks 2 and 3 in two macro blocks, lanes between the
-         descriptor macros, builder and control registers in the east strip,
-         pins on the west, east and north edges
+   :alt: floorplan of the layout of ae1acaa, which the layout of 09e85b1
+         repeats up to routing: residual slices R0 to R3 and R4 to R7 in two
+         columns at the west edge, banks 0 and 1 and banks 2 and 3 in two macro
+         blocks, lanes between the descriptor macros, builder and control
+         registers in the east strip, pins on the west, east and north edges
 
 Clocks
 ------
@@ -29,15 +31,15 @@ Clocks
    * - clock
      - period
      - source
-     - insertion delay at SS after the clock tree, min / mean / max (fp45-eco)
+     - insertion delay at SS after the clock tree, min / mean / max (signoff-09e85b1, clock-tree stage)
    * - ``core_clk``
      - 689.66 ps
      - port, the reference of every budget below
-     - 334.3 / 346.9 / 398.7 ps (216.4 / 228.3 / 276.8 ps at FF)
+     - 338.7 / 359.4 / 397.2 ps (221.1 / 240.1 / 274.5 ps at FF)
    * - ``axi_clk``
      - 1379.32 ps
      - port, ``core_clk`` divided by two in the chip's clock divider
-     - 350.9 / 351.4 / 352.0 ps (229.8 / 230.5 / 231.4 ps at FF)
+     - 363.5 / 364.2 / 364.7 ps (238.3 / 239.3 / 239.9 ps at FF)
    * - ``scan_clk``
      - 5 ns
      - port, used only with ``scan_mode`` = 1
@@ -75,7 +77,7 @@ Resets
 
 Both resets are asynchronous at the pins. Each pin reaches only a two-flop
 synchronizer on its own clock, and the wire to it is held to one ``core_clk``
-period (met with 553.4 ps to spare at SS, signoff-a2050d4). Both clocks must
+period (met with 644.5 ps to spare at SS, signoff-09e85b1). Both clocks must
 run during a reset, and metastability can add one edge to the counts above.
 
 A core reset alone drops ``in_ready`` two ``core_clk`` edges after the pin
@@ -84,7 +86,7 @@ later the core domain enters reset, and the sequence runs to its end even if
 the pin rises again. Policies, counters and any header or descriptor in flight
 are lost, so the parser and the rewrite engine must reset with the block or
 drop their side of the transfer. After the pin rises the block clears its
-policy rows (258 cycles in the bench of signoff-a2050d4) with ``in_ready`` low.
+policy rows (258 cycles in the bench of signoff-09e85b1) with ``in_ready`` low.
 An AXI request accepted before the reset completes with SLVERR, and no new
 request is accepted until two ``axi_clk`` edges after the core leaves reset.
 
@@ -99,7 +101,7 @@ Port budgets
 
 Each budget is the delay outside the block, counted from the clock edge at the
 block's own registers (the register nearest the mean insertion delay of the
-tree). The margins are the worst slack of signoff-a2050d4 on paths from or to
+tree). The margins are the worst slack of signoff-09e85b1 on paths from or to
 the ports of each interface. For inputs they are taken over the endpoints
 whose worst path starts at one of those ports.
 
@@ -116,31 +118,31 @@ whose worst path starts at one of those ports.
      - ``in_valid``, ``in_header`` in, ``in_ready`` out
      - ``core_clk``
      - 300 / 0 ps
-     - +44.0 / +84.2 ps
-     - +13.1 / +123.2 ps
+     - +16.6 / +70.6 ps
+     - +15.7 / +114.8 ps
    * - descriptor (east)
      - ``out_ready`` in, ``out_valid``, ``out_desc`` out
      - ``core_clk``
      - 345 / 0 ps
-     - +11.8 / +63.4 ps
-     - +26.7 / +51.1 ps
+     - +29.0 / +70.8 ps
+     - +20.2 / +57.1 ps
    * - AXI4-Lite (north)
      - ``s_axi_*``
      - ``axi_clk``
      - 690 / 0 ps
-     - +78.0 / +272.8 ps
-     - +8.6 / +14.1 ps
+     - +39.4 / +278.8 ps
+     - +10.1 / +16.9 ps
    * - scan shift (every edge)
      - every port in ``shift`` mode
      - ``scan_clk``
      - 2 / 0 ns
-     - met / +2,242.7 ps
-     - met in every corner
+     - +2,382.7 / +2,313.2 ps
+     - +6.9 / +55.3 ps
    * - resets (north)
      - ``core_rst_n``, ``axi_rst_n``
      - none
      - asynchronous
-     - +553.4 ps to the synchronizers
+     - +644.5 ps to the synchronizers
      - not timed
 
 The intake budget assumes that the parser abuts the west edge with its
@@ -149,22 +151,23 @@ is across a routing channel. The AXI budget gives the interconnect half the
 ``axi_clk`` period. Every input is assumed driven by a BUFx2_ASAP7_75t_R and
 every output loaded with 4 fF.
 
-Because the budgets count from the block's mean insertion delay (346.9 ps for
-``core_clk`` at SS after the clock tree, fp45-eco), a neighbour's clock must
-reach its own registers at the same time, or the difference comes out of the
-budget. The minimum delays are 0 ps, so a neighbour clocked earlier than the
-block takes its skew out of the hold margins above, which are smallest on
-``s_axi_araddr`` (+8.6 ps) and ``in_header`` (+13.1 ps). Note that the worst
-setup path of the whole block starts at ``out_ready`` (+11.8 ps at SS, into the
-builder's output register), so the rewrite engine must drive it within its 345
-ps.
+Because the budgets count from the block's mean insertion delay (359.4 ps for
+``core_clk`` at SS after the clock tree, signoff-09e85b1), a neighbour's clock
+must reach its own registers at the same time, or the difference comes out of
+the budget. The minimum delays are 0 ps, so a neighbour clocked earlier than
+the block takes its skew out of the hold margins above, which are smallest on
+``s_axi_awaddr`` (+10.1 ps) and ``in_header`` (+15.7 ps). Note that the worst
+setup path of the whole block starts at ``in_valid`` (+16.6 ps at SS, into the
+enable of the intake's clock gate), so the parser must drive it within its 300
+ps. In shift mode the smallest hold margin is at ``scan_in[1]`` (+6.9 ps at
+FF), which is also the worst hold of the block.
 
 Pins
 ----
 
-The pins are placed at the floorplan, and the positions below are those of the
-final layout of fp45-eco. Pin shapes are 0.084 x 0.024 um on M4 and 0.024 x
-0.084 um on M5. Coordinates are from the die's lower left corner.
+The pins are placed at the floorplan, and the positions below are those of
+the final layout of signoff-09e85b1. Pin shapes are 0.084 x 0.024 um on M4 and
+0.024 x 0.084 um on M5. Coordinates are from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -183,24 +186,25 @@ final layout of fp45-eco. Pin shapes are 0.084 x 0.024 um on M4 and 0.024 x
      - ``out_valid``, ``out_ready``, ``out_desc[1023:0]``
      - 1,026
      - M4
-     - y 14.5 to 178.4 um
+     - y 25.4 to 178.3 um
    * - north
      - ``s_axi_*``
      - 114
      - M5
-     - x 164.4 to 183.9 um
+     - x 167.8 to 205.1 um
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
      - 34
      - M5
-     - x 150.8 to 205.1 um
+     - x 150.8 to 185.1 um
    * - north
      - ``core_clk``, ``axi_clk``, ``scan_clk``, ``core_rst_n``, ``axi_rst_n``
      - 5
      - M5
-     - x 173.0 to 174.1 um, inside the 10 um window at the centre of the edge
+     - x 182.5 to 182.9 um, inside the 10 um window at the centre of the edge
+       (x 173.0 to 183.0 um)
 
-The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-a2050d4),
+The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-09e85b1),
 so the chip's routing and grid can use those layers over it. The supply pins
 of the abstract are squares of 0.544 um on M7 at the feed points (see Power),
 where the chip's grid reaches the block's M7 straps through V7.
@@ -209,12 +213,20 @@ Power
 -----
 
 At full load (the bench's ``workload`` test, power at TT and 0.7 V) one copy
-draws 230.8 mW, which is 329.7 mA on each net (signoff-a2050d4). The static
-drop was analysed with ideal supplies at 45 feed points a net on the M7
-straps, one in each tile of a 9 x 5 grid of 39.1 x 35.2 um. The table gives the
-current that enters at each point, summed over the grid resistors that leave
-it, as ``make drop-map`` lists it for signoff-a2050d4. Each cell holds VDD /
-VSS in mA.
+draws 197.0 mW, which is 281.4 mA on each net (signoff-09e85b1). The macros
+take 142.1 mW of it, with the specification's full-rate figures.
+
+The static drop was analysed with ideal supplies at 45 feed points a net on
+the M7 straps, one in each tile of a 9 x 5 grid. The first tile column runs
+from the core's west edge to the west edge of the east residual column
+(x = 35.52 um), and the other eight are 39.78 x 35.15 um. The first two
+columns take the M7 strap nearest the centre of each residual column, so each
+column of register files has a column of feed points over it. The third and
+fourth columns aim at x = 85 and 125 um. The M7 strap pairs are 10.8 um apart,
+starting 7.6 um in from the core edge, so a pair lies over each residual
+column. The table gives the current that enters at each point, summed over
+the grid resistors that leave it, as ``make drop-map`` lists it for
+signoff-09e85b1. Each cell holds VDD / VSS in mA.
 
 .. list-table::
    :header-rows: 1
@@ -225,72 +237,73 @@ VSS in mA.
      - y 90.045
      - y 125.199
      - y 160.353
-   * - 26.512, 25.744
-     - 13.5 / 13.3
-     - 17.5 / 17.4
-     - 20.1 / 19.4
-     - 17.5 / 18.1
-     - 14.1 / 13.6
-   * - 58.896, 58.128
-     - 11.5 / 11.5
-     - 10.6 / 10.8
-     - 11.6 / 11.1
-     - 10.1 / 10.8
-     - 11.0 / 11.0
-   * - 102.096, 101.328
-     - 7.5 / 7.5
-     - 6.7 / 6.8
-     - 7.1 / 6.7
-     - 6.1 / 6.5
-     - 6.9 / 6.8
-   * - 134.544, 133.776
-     - 7.0 / 6.9
-     - 6.2 / 6.2
-     - 5.8 / 5.7
-     - 5.1 / 5.2
-     - 5.2 / 5.1
-   * - 177.744, 176.976
-     - 6.4 / 6.4
-     - 5.8 / 5.9
-     - 6.2 / 6.1
-     - 5.3 / 5.5
-     - 4.8 / 4.7
-   * - 220.944, 220.176
-     - 7.0 / 7.0
-     - 6.2 / 6.4
-     - 6.3 / 6.1
-     - 4.8 / 5.0
-     - 4.7 / 4.7
-   * - 253.328, 252.560
-     - 6.4 / 6.4
+   * - 21.328, 20.560
      - 5.7 / 5.9
-     - 5.9 / 5.7
-     - 5.1 / 5.5
-     - 5.7 / 5.7
-   * - 296.528, 295.760
-     - 5.8 / 6.0
-     - 5.2 / 5.6
-     - 5.2 / 5.3
-     - 4.4 / 5.0
-     - 5.0 / 5.2
-   * - 328.912, 338.960
-     - 4.2 / 3.8
-     - 4.4 / 4.2
-     - 3.4 / 3.1
-     - 2.2 / 2.1
-     - 2.5 / 2.1
+     - 8.4 / 7.2
+     - 10.2 / 10.7
+     - 10.1 / 10.5
+     - 5.6 / 5.1
+   * - 42.896, 42.128
+     - 6.9 / 7.1
+     - 8.8 / 8.0
+     - 10.2 / 10.6
+     - 9.9 / 10.6
+     - 6.8 / 6.5
+   * - 86.096, 85.328
+     - 7.0 / 7.0
+     - 6.4 / 6.5
+     - 7.0 / 6.7
+     - 6.2 / 6.5
+     - 6.8 / 6.8
+   * - 129.296, 128.528
+     - 7.1 / 7.1
+     - 6.5 / 6.5
+     - 6.5 / 6.3
+     - 5.6 / 5.8
+     - 6.3 / 6.3
+   * - 172.496, 171.728
+     - 6.8 / 6.8
+     - 5.9 / 6.0
+     - 6.2 / 6.0
+     - 5.4 / 5.6
+     - 5.0 / 4.9
+   * - 215.696, 214.928
+     - 8.0 / 8.0
+     - 6.6 / 6.7
+     - 6.1 / 5.9
+     - 4.8 / 5.0
+     - 4.9 / 4.8
+   * - 258.896, 258.128
+     - 6.3 / 6.3
+     - 5.6 / 5.7
+     - 5.8 / 5.5
+     - 4.9 / 5.3
+     - 5.6 / 5.5
+   * - 291.344, 290.576
+     - 5.9 / 5.8
+     - 5.3 / 5.4
+     - 5.5 / 5.2
+     - 4.8 / 5.1
+     - 5.3 / 5.3
+   * - 334.544, 333.776
+     - 4.8 / 4.9
+     - 4.3 / 4.4
+     - 3.1 / 3.0
+     - 2.5 / 2.6
+     - 4.0 / 4.1
 
-The west column stands between the residual buffer's two columns of register
-files and carries 13.3 to 20.1 mA a point, against 2.1 to 11.6 mA at the
-others. For eight copies the chip must deliver about 2.64 A on each net at
-full load.
+The two columns over the residual buffer carry 5.1 to 10.7 mA a point, most
+of it in the middle three rows, against 2.5 to 8.0 mA at the others. The
+points sum to 281.4 mA on each net. For eight copies the chip must deliver
+about 2.25 A on each net at full load.
 
-Currents at idle were not measured point by point, since no drop analysis was
-run with idle activity. The idle power check on the same layout (standard
-cells and macros at TT, with the macros' Liberty power only) gives 71.8 mW in
-the bench's ``idle`` test, of which 5.8 mW in the standard cells and 66.0 mW in
-the macros, against 168.6 mW under the workload on the same basis. That is
-about 103 mA a net for one idle copy.
+The project's idle power check, run on the final netlist of signoff-09e85b1
+after that run, gives 8.5 mW in the bench's ``idle`` test (standard cells and
+macros at TT, with the macros' Liberty power only). Of that, 4.9 mW is in the
+standard cells and 3.6 mW in the macros, against 135.3 mW under the workload
+on the same basis. At idle the macros draw only their leakage, because every
+macro clock is gated off. That is about 12 mA a net for one idle copy.
+Currents at idle were not measured point by point.
 
 IR budget
 ---------
@@ -301,10 +314,22 @@ supply. The drop of the chip's grid from its bumps to those points adds to the
 block's own and is the top level's to budget. A chip grid that reaches the
 straps elsewhere, or at fewer points, also changes the block's share.
 
-The block does not meet its own limit yet. Run signoff-a2050d4 gives 51.0 mV
-(7.28%) on VDD and 51.1 mV (7.30%) on VSS, both at the residual slice 6
-register file, and the drop map of that run is ``runs/ir_drop_before.png``.
-This is an open item of the block.
+The block does not meet its own limit yet. Run signoff-09e85b1 gives 24.3 mV
+(3.47%) on VDD and 24.8 mV (3.55%) on VSS, both at the clock leaf buffer
+clkbuf_leaf_13__024231_ (x = 33.9 um, y = 122.3 um on VDD and 122.0 um on
+VSS). The worst cells are the clock leaves in the 10 um channel between the
+two residual columns (x = 25.5 to 35.5 um), which has only the core's M5
+straps every 5.4 um, while the nearest feed columns are at x = 21.3 and 42.9
+um. Run signoff-ae1acaa gave the same figures on the same grid, and its drop
+map is ``runs/ir_drop_after.png``. This is an open item of the block.
+
+A third grid was tried on a copy of the routed layout of signoff-09e85b1 (run
+ir3-c). It adds M5 every 1.08 um over the channel, and M6 every 4.32 um and M7
+every 7.2 um over the whole core. The trial's static model, calibrated pin by
+pin against signoff-09e85b1, reads 2.75% on VDD and 2.58% on VSS. That grid
+has not been built through the flow and sign-off yet. Note that it moves 35 of
+the 45 feed points of each net by up to 3.6 um, so the abstract's supply pins
+and the table under Power will change with it.
 
 Scan
 ----
@@ -323,22 +348,22 @@ final netlist, and no scan DEF is written.
      - flops each
      - output against input
      - lockup latches
-   * - 0
+   * - 3
      - 1,339
      - inverted
      - 1, where the chain passes from ``core_clk`` to ``axi_clk`` flops
-   * - 1 to 15
+   * - 0 to 2, 4 to 15
      - 1,338
      - not inverted
      - none
 
-That is 21,409 flops (fp45-eco). ASAP7's scan flops have only an inverted
-output, so a chain of odd length inverts. The lockup latch (DLLx1_ASAP7_75t_R)
+That is 21,409 flops (signoff-09e85b1). ASAP7's scan flops have only an
+inverted output, so a chain of odd length inverts. The lockup latch (DLLx1_ASAP7_75t_R)
 is clocked by the launching flop's clock and holds the data for half a cycle
 where the chain crosses from one tree to the other. The scan shift simulation
 of the project's checks shifts 64 bits through every chain of the final
 netlist with the lengths and polarities of the map, and passed on the layout
-of signoff-a2050d4.
+of signoff-09e85b1.
 
 Both ends of every chain pass an AND with ``scan_mode``, so with
 ``scan_mode`` = 0 every ``scan_out`` is 0 and the ``scan_in`` pins are ignored,
@@ -346,43 +371,57 @@ and the scan ports need no functional budget. With ``scan_mode`` = 1 both
 clock roots select ``scan_clk`` and the synchronized resets are held inactive.
 ``scan_en`` = 1 then shifts the chains at up to 200 MHz. With ``scan_en`` = 0
 the flops capture their functional inputs on ``scan_clk``, and capture-mode
-timing was met at SS and FF (setup +548.3 / +625.0 ps, hold +27.8 / +9.2 ps,
-fp45-eco). In functional operation ``scan_mode`` and ``scan_en`` must be held
-at 0.
+timing was met at SS and FF (setup +642.8 / +668.7 ps, hold +24.8 / +8.0 ps,
+signoff-09e85b1 on the flow's parasitics). In functional operation
+``scan_mode`` and ``scan_en`` must be held at 0.
 
 Clock gating
 ------------
 
-The lanes, the banks (with their macros' clocks), the fetch unit, the builder,
-the intake and the control registers' source table and counters have 11
-instantiated clock gates, and synthesis added 2,413 gates on register enables
-(fp45-eco). Since commit b055058 the residual buffer has two more, one for its
-slices' read clocks and one for their write clocks, so 13 are instantiated. Every gate is an ICG cell whose test enable is ``scan_en``, the
-``test_enable`` input of the ``clock_gate`` wrapper for the instantiated ones.
-In shift every gate is therefore transparent. In capture and in functional
-operation the gates follow their enables, which is what the ``func`` and
-capture constraints time. At idle only the clock trunks, the gate enables, the
-AXI slave and the control registers toggle.
+The block has 13 instantiated clock gates. Eleven gate the lanes, the banks
+(with their macros' clocks), the fetch unit, the builder, the intake and the
+control registers' source table and counters. The other two gate the residual
+buffer's register files, with ``rclk`` gated by the read enable and ``wclk``
+by the write enable (the intake's hand-off). Synthesis added 2,413 gates on
+register enables (signoff-09e85b1). Every gate is an ICG cell whose test
+enable is ``scan_en``, the ``test_enable`` input of the ``clock_gate`` wrapper
+for the instantiated ones. In shift every gate is therefore transparent. In
+capture and in functional operation the gates follow their enables, which is
+what the ``func`` and capture constraints time.
+
+The two residual gates clock only macros, so the clock-tree stage lifts them
+up the tree, to the net whose arrival brings the slices' clocks nearest the
+mean register arrival. Their macros are clocked at 368.8 ps (read) and 372.6
+ps (write) against a mean of 359.5 ps at SS (clock-tree stage of
+signoff-09e85b1). The lift leaves their enables less time. The write gate's
+enable meets setup at SS by +100.4 ps and the read gate's by +141.2 ps
+(signoff-09e85b1).
+
+At idle only the clock trunks, the gate enables, the AXI slave and the control
+registers toggle, and the residual slices' clocks stop with the rest.
 
 Checks and estimates
 --------------------
 
-Run signoff-a2050d4 checked the routed layout for timing with extracted
-parasitics at SS, TT and FF in ``func`` and ``shift`` (setup +11.8 ps at SS,
-hold +4.1 ps at FF), slew and capacitance (no pin over the limits, worst slew
-0.315 ns against 0.32 ns), routing, DRC and LVS, equivalence of the final
+Run signoff-09e85b1 checked the routed layout for timing with extracted
+parasitics at SS, TT and FF in ``func`` and ``shift`` (setup +16.6 ps at SS,
+hold +6.9 ps at FF), slew and capacitance (no pin over the limits, worst slew
+0.313 ns against 0.32 ns at SS), routing, DRC and LVS, equivalence of the final
 netlist with the RTL, gate-level simulation, coverage, power and static drop.
-All of these passed except the static drop. The audit of the ``shift``
-constraints timed out in that run and passed in a run of those checks alone on
-the same layout. The project's own checks added capture-mode timing, the scan
-shift simulation, the four-state simulation and the idle power check.
+Its 26 checks passed, and the static drop is the only open one. The comparison
+with the project's locked limits could not run in the clean checkout, and it
+passed when run alone in the project's own checkout on the same files. The
+project's own checks added capture-mode timing, the scan shift simulation, the
+four-state simulation, the idle power check, the GDS layer scan and the strap,
+SLVT and feed-point checks, and all of these passed on the same layout.
 
 Some figures are estimates, or were not checked at all.
 
 - The SRAM macros have typical timing views only, which the constraints derate
   by 10% at every corner. Every path to or from a macro pin at SS and FF is an
-  estimate, among them the worst hold of the block (+4.1 ps at FF, into the
-  write data of a bank 1 list macro).
+  estimate. The worst of them are +19.4 ps of hold at FF, into the write data
+  of residual slice 4, and +64.1 ps of setup at SS, into the write data of
+  bank 2's descriptor macro (signoff-09e85b1).
 - Macro power is the Liberty power plus the specification's figure for each
   macro at full rate, and the activity comes from a simulation without cell
   delays, so glitch power is left out. Power, the feed currents and the drop
@@ -391,8 +430,8 @@ Some figures are estimates, or were not checked at all.
   currents were not judged against electromigration limits.
 - ASAP7 has no LVS deck and no antenna rules. LVS traced the metal and vias to
   the cells' pins without extracting devices, and no antenna check was made.
-  The DRC deck ran on 137 of the die's 684 windows, and 82,040 markers in 14
-  rules that stock blocks also break were not judged.
+  The DRC deck ran on 137 of the die's 684 windows, and 83,170 markers in 14
+  rules that stock blocks also break were not judged (signoff-09e85b1).
 - The macros have no layout in the kit. DRC and LVS took them as their LEF
   pins, and the GDS holds empty cells for them.
 - One set of RC rules serves the slow and the fast corner.
@@ -404,11 +443,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/``.
-That is the layout of commit a2050d4 (flow run fp45-eco, final DEF
-a1b30d02980f), the one that sign-off run signoff-a2050d4 read. Every view is
-checked as it is written, and the target fails on any check. It also runs each
-check once on a bad input first (``make handoff-bad``). At four threads the
-whole target takes about three and a half minutes.
+That is the layout of commit 09e85b1 (final DEF 27fc940aacac), the one that
+sign-off run signoff-09e85b1 read. The views described here were written from
+a copy of that run's build folder, and the checksums in ``SHA256SUMS`` are
+those of that copy. Every view is checked as it is written, and the target
+fails on any check. It also runs each check once on a bad input first (``make
+handoff-bad``). On this layout the whole target took about five and a half
+minutes.
 
 .. list-table::
    :header-rows: 1
@@ -469,24 +510,25 @@ session for each mode and corner.
   reference register, and its ``-min`` figure the budget plus the early
   arrival.
 - An output's ``-max`` figure is the budget less the early arrival and less
-  the clock path that the output's worst path shares with the reference
+  the clock path that the output's worst setup path shares with the reference
   register (the common path that flat timing credits). Its ``-min`` figure is
-  the budget less the late arrival plus that credit.
+  the budget less the late arrival plus the common path of its worst hold
+  path.
 - The arrivals are counted from the clock's source latency, which stays in
   the SDC. That matters for ``axi_clk``, whose edge may come 0 to 60 ps after
   ``core_clk``'s.
 
 Take the functional mode at SS as an example. ``core_clk`` reaches its
-reference register 311.4 ps (early) to 364.1 ps (late) after its pin, so the
-intake inputs get ``-max 664.1`` (300 + 364.1) and ``-min 311.4``. The
-descriptor outputs get ``-max 15.8`` (345 - 311.4 - 17.8 ps of common path),
-and ``out_valid``, whose worst path shares 34.2 ps, gets ``-max -0.5``.
-``axi_clk`` reaches its reference register 301.5 to 408.0 ps after its edge,
-source latency included, so the AXI4-Lite inputs get ``-max 1038.0``
-(690 + 408.0 - 60). A group's outputs share the figure that most of them have,
-and the others are listed on their own.
+reference register 311.4 ps (early) to 365.9 ps (late) after its pin, so the
+intake inputs get ``-max 665.9`` (300 + 365.9) and ``-min 311.4``. The
+descriptor outputs get ``-max 20.1`` (345 - 311.4 - 13.5 ps of common path)
+and ``-min -352.4`` (0 - 365.9 + 13.5). The worst hold path of ``out_valid``
+shares 28.0 ps, so it gets ``-min -337.9``. ``axi_clk`` reaches its reference
+register 308.7 to 356.1 ps after its source latency, so the AXI4-Lite inputs
+get ``-max 1046.1`` (690 + 356.1). A group's outputs share the figure that
+most of them have, and the others are listed on their own.
 
-.. list-table:: Clock arrival at the reference register, early / late, less source latency (DEF a1b30d02980f)
+.. list-table:: Clock arrival at the reference register, early / late, less source latency (DEF 27fc940aacac)
    :header-rows: 1
 
    * - mode
@@ -496,19 +538,19 @@ and the others are listed on their own.
      - FF
    * - func
      - ``core_clk``
-     - 311.4 / 364.1 ps
-     - 235.3 / 273.9 ps
-     - 196.3 / 227.2 ps
+     - 311.4 / 365.9 ps
+     - 242.1 / 281.9 ps
+     - 200.0 / 231.6 ps
    * - func
      - ``axi_clk``
-     - 301.5 / 348.0 ps
-     - 227.9 / 261.7 ps
-     - 188.2 / 215.0 ps
+     - 308.7 / 356.1 ps
+     - 233.5 / 267.8 ps
+     - 193.0 / 220.4 ps
    * - shift, capture
      - ``scan_clk``
-     - 366.1 / 423.8 ps
-     - 271.5 / 313.7 ps
-     - 219.5 / 252.5 ps
+     - 375.3 / 435.0 ps
+     - 277.5 / 320.7 ps
+     - 227.6 / 262.6 ps
 
 The SDC keeps the block's clocks, uncertainties, mode settings, drivers,
 loads and reset exceptions. It keeps the 5% derates too, because the views'
@@ -517,7 +559,9 @@ already hold them. The 10% derates of the SRAM macros are left out, since they
 name cells inside the block. Each file's first line says that it is generated
 and by what. The copies are committed with the project, and ``make handoff``
 fails when a new layout no longer gives the same figures. ``make
-handoff-sdc`` then writes them again for committing.
+handoff-sdc`` then writes them again for committing. The committed copies
+were written from DEF 27fc940aacac, and ``make handoff`` on that layout found
+them unchanged.
 
 Stack set-up script
 ~~~~~~~~~~~~~~~~~~~
@@ -559,11 +603,12 @@ A small top that instantiates the block is timed with the hand-off LEF,
 Liberty and SDC at each mode and corner, and every port's setup and hold slack
 is compared with flat timing of the final layout at the same corner. The
 tolerance is 3 ps on every port and check. All 27,960 checks of the three
-modes and corners pass, and the largest difference is 1.6 ps (hold of
-``in_header[574]`` at FF). Plain OpenSTA, given the same files, gave the same
-slacks in the functional mode at SS.
+modes and corners pass on DEF 27fc940aacac, and the largest difference is 1.6
+ps (hold of ``in_header[562]`` at FF in shift and capture). On the layout of
+a2050d4 plain OpenSTA, given the same files, gave the same slacks in the
+functional mode at SS. That comparison was not repeated on this layout.
 
-.. list-table:: Worst port slack of each group, view / flat, functional mode (DEF a1b30d02980f)
+.. list-table:: Worst port slack of each group, view / flat, functional mode (DEF 27fc940aacac)
    :header-rows: 1
 
    * - ports
@@ -572,60 +617,63 @@ slacks in the functional mode at SS.
      - setup at FF
      - hold at FF
    * - intake in
-     - 38.9 / 38.9 ps
-     - 38.1 / 38.1 ps
-     - 165.7 / 165.7 ps
-     - 14.8 / 14.8 ps
+     - 19.0 / 19.1 ps
+     - 56.4 / 56.4 ps
+     - 156.9 / 156.8 ps
+     - 13.3 / 13.4 ps
    * - intake out
-     - 66.1 / 66.4 ps
-     - 170.9 / 171.1 ps
-     - 181.7 / 181.9 ps
-     - 96.8 / 97.2 ps
+     - 52.0 / 52.3 ps
+     - 153.4 / 153.5 ps
+     - 171.6 / 171.9 ps
+     - 95.3 / 95.8 ps
    * - descriptor in
-     - 8.0 / 8.0 ps
-     - 62.6 / 62.6 ps
-     - 126.8 / 126.8 ps
-     - 27.4 / 27.5 ps
+     - 23.3 / 23.3 ps
+     - 44.4 / 44.4 ps
+     - 152.1 / 152.1 ps
+     - 18.1 / 18.2 ps
    * - descriptor out
-     - 33.2 / 33.6 ps
-     - 72.1 / 72.0 ps
-     - 151.7 / 151.9 ps
-     - 40.8 / 41.0 ps
+     - 37.3 / 37.6 ps
+     - 75.6 / 75.6 ps
+     - 153.9 / 154.2 ps
+     - 33.0 / 33.2 ps
    * - AXI4-Lite in
-     - 69.9 / 70.0 ps
-     - 107.2 / 107.2 ps
-     - 350.9 / 350.9 ps
-     - 10.1 / 10.2 ps
+     - 34.6 / 34.6 ps
+     - 104.2 / 104.2 ps
+     - 320.9 / 320.9 ps
+     - 12.8 / 12.9 ps
    * - AXI4-Lite out
-     - 317.8 / 318.4 ps
-     - 164.9 / 164.8 ps
-     - 499.7 / 500.2 ps
-     - 72.4 / 72.6 ps
+     - 317.7 / 318.6 ps
+     - 183.2 / 183.1 ps
+     - 496.0 / 496.5 ps
+     - 84.2 / 84.3 ps
 
 The clock ports and the resets are not compared. The views fold the
 synchronizers' clock latency into the reset arcs, so the reset bound reads
-about 300 ps looser at the top than in the block, where it was met with 553.4
-ps to spare (signoff-a2050d4).
+about 300 ps looser at the top than in the block, where it was met with 644.5
+ps to spare (signoff-09e85b1).
 
-The flat timing above is the flow's own. Run signoff-a2050d4, which extracts
+The flat timing above is the flow's own. Run signoff-09e85b1, which extracts
 its own parasitics and picks its own reference registers, reads the outputs
-differently. In the functional mode it gives the AXI4-Lite outputs 42 to 65 ps
-less slack and the descriptor outputs 5 to 46 ps more, while the inputs read
-at most 15 ps lower where the run shows them. In shift mode
-it gives the scan inputs up to 44 ps less hold slack. ``consistency.txt``
-lists both readings where a sign-off run of the same layout is at hand. Note
-that the views are the more optimistic reading at the AXI4-Lite outputs: their
-hold margin at FF is 72.4 ps in the views and 14.1 ps in signoff-a2050d4, so a
-top that clocks the interconnect early must keep to the smaller figure.
+differently. In the functional mode it gives the AXI4-Lite outputs 26 to 77 ps
+less slack and the intake and descriptor outputs 16 to 53 ps more, while the
+inputs read at most 12 ps lower where the run shows them. In shift mode it
+gives the scan inputs up to 26 ps less hold slack. ``consistency.txt`` lists
+both readings, since the sign-off run of the same layout was at hand. Note
+that the views are the more optimistic reading at the AXI4-Lite outputs.
+Their hold margin at FF is 84.2 ps in the views and 16.9 ps in
+signoff-09e85b1, so a top that clocks the interconnect early must keep to the
+smaller figure.
 
 Estimates
 ~~~~~~~~~
 
-No timing path runs from a port to an SRAM pin or from an SRAM pin to a port,
-so the port arcs, the hand-off SDC and the consistency figures do not rest on
-the SRAM macros' typical-only views. What does rest on them is the block's
-internal timing behind the views: the register-to-macro and macro-to-register
-paths at SS and FF, among them the block's worst hold (+4.1 ps at FF into a
-bank 1 list macro, signoff-a2050d4). The worst internal setup path, which sets
-the views' minimum period of ``core_clk`` (671.1 ps at SS), runs between
-registers only.
+In signoff-09e85b1 no port's worst path starts or ends at an SRAM pin, so the
+port arcs, the hand-off SDC and the consistency figures do not rest on the
+SRAM macros' typical-only views. What does rest on them is the block's
+internal timing behind the views, that is the register-to-macro and
+macro-to-register paths at SS and FF. The worst of these are +19.4 ps of hold
+at FF into residual slice 4 and +64.1 ps of setup at SS into bank 2's
+descriptor macro (signoff-09e85b1). The worst internal setup path of the flow,
+which sets the views' minimum period of ``core_clk`` (664.5 ps at SS), runs
+between registers only, from the builder's capture registers to its pack
+registers.
