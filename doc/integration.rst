@@ -667,9 +667,10 @@ smaller figure.
 Estimates
 ~~~~~~~~~
 
-In signoff-09e85b1 no port's worst path starts or ends at an SRAM pin, so the
-port arcs, the hand-off SDC and the consistency figures do not rest on the
-SRAM macros' typical-only views. What does rest on them is the block's
+In signoff-09e85b1 no worst path into an SRAM pin starts at a port, and no
+output's worst path starts at an SRAM pin. The port arcs, the hand-off SDC and
+the consistency figures therefore do not rest on the SRAM macros'
+typical-only views. What does rest on them is the block's
 internal timing behind the views, that is the register-to-macro and
 macro-to-register paths at SS and FF. The worst of these are +19.4 ps of hold
 at FF into residual slice 4 and +64.1 ps of setup at SS into bank 2's
