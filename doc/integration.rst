@@ -297,13 +297,89 @@ of it in the middle three rows, against 2.5 to 8.0 mA at the others. The
 points sum to 281.4 mA on each net. For eight copies the chip must deliver
 about 2.25 A on each net at full load.
 
+At idle (the bench's ``idle`` test) sign-off's power and drop analyses of the
+same layout (``make drop-map-idle``) give 65.3 mW, or 93.3 mA on each net. Of
+that, 59.2 mW is in the macros, because sign-off still charges every macro the
+specification's full-rate figure on top of its Liberty power, so the idle
+currents read high. The drop at idle is 11.8 mV (1.69%) on VDD and 12.0 mV
+(1.72%) on VSS, at the same clock leaf buffer as at full load. The feed points
+are the same, and each cell holds VDD / VSS in mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column x, VDD and VSS (um)
+     - y 19.737
+     - y 54.891
+     - y 90.045
+     - y 125.199
+     - y 160.353
+   * - 21.328, 20.560
+     - 1.5 / 1.6
+     - 2.2 / 1.9
+     - 2.6 / 2.7
+     - 2.6 / 2.7
+     - 1.3 / 1.2
+   * - 42.896, 42.128
+     - 2.3 / 2.4
+     - 2.8 / 2.6
+     - 3.3 / 3.3
+     - 3.1 / 3.3
+     - 2.2 / 2.0
+   * - 86.096, 85.328
+     - 3.0 / 3.0
+     - 2.8 / 2.8
+     - 2.9 / 2.8
+     - 2.6 / 2.7
+     - 2.7 / 2.7
+   * - 129.296, 128.528
+     - 2.6 / 2.6
+     - 2.4 / 2.4
+     - 2.3 / 2.3
+     - 1.8 / 1.9
+     - 1.8 / 1.8
+   * - 172.496, 171.728
+     - 1.4 / 1.4
+     - 1.2 / 1.3
+     - 1.2 / 1.2
+     - 1.0 / 1.0
+     - 1.3 / 1.2
+   * - 215.696, 214.928
+     - 2.5 / 2.5
+     - 2.1 / 2.1
+     - 1.7 / 1.6
+     - 1.3 / 1.3
+     - 1.9 / 1.9
+   * - 258.896, 258.128
+     - 2.7 / 2.7
+     - 2.5 / 2.5
+     - 2.6 / 2.4
+     - 2.2 / 2.4
+     - 2.5 / 2.5
+   * - 291.344, 290.576
+     - 2.5 / 2.5
+     - 2.3 / 2.3
+     - 2.5 / 2.4
+     - 2.2 / 2.3
+     - 2.4 / 2.4
+   * - 334.544, 333.776
+     - 0.8 / 0.9
+     - 0.8 / 0.9
+     - 0.9 / 0.9
+     - 0.8 / 0.9
+     - 1.1 / 1.1
+
+At idle the points carry 0.8 to 3.3 mA each. For eight idle copies the chip
+must deliver about 0.75 A on each net. The idle analysis reports a failure,
+but only because the static drop, listed as open for full load, passes at
+idle. Its power and drop items passed.
+
 The project's idle power check, run on the final netlist of signoff-09e85b1
-after that run, gives 8.5 mW in the bench's ``idle`` test (standard cells and
-macros at TT, with the macros' Liberty power only). Of that, 4.9 mW is in the
-standard cells and 3.6 mW in the macros, against 135.3 mW under the workload
-on the same basis. At idle the macros draw only their leakage, because every
-macro clock is gated off. That is about 12 mA a net for one idle copy.
-Currents at idle were not measured point by point.
+after that run, charges the macros their Liberty power only. It gives 8.5 mW
+at idle (standard cells and macros at TT), of which 4.9 mW is in the standard
+cells and 3.6 mW in the macros, against 135.3 mW under the workload on the
+same basis. The macros then draw only their leakage, because every macro clock
+is gated off at idle.
 
 IR budget
 ---------
