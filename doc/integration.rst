@@ -16,8 +16,7 @@ database of its routed ECO is the final one. The run table is
 
 .. image:: ../runs/waterfall_bsid_floorplan.png
    :width: 900
-   :alt: floorplan of the layout of ae1acaa, which the layout of 09e85b1
-         repeats up to routing: residual slices R0 to R3 and R4 to R7 in two
+   :alt: floorplan of the layout of 09e85b1 (run signoff-09e85b1): residual slices R0 to R3 and R4 to R7 in two
          columns at the west edge, banks 0 and 1 and banks 2 and 3 in two macro
          blocks, lanes between the descriptor macros, builder and control
          registers in the east strip, pins on the west, east and north edges
@@ -374,8 +373,8 @@ must deliver about 0.75 A on each net. The idle analysis reports a failure,
 but only because the static drop, listed as open for full load, passes at
 idle. Its power and drop items passed.
 
-The project's idle power check, run on the final netlist of signoff-09e85b1
-after that run, charges the macros their Liberty power only. It gives 8.5 mW
+The project's idle power check, one of the own checks that ``make signoff``
+runs after sign-off (signoff-09e85b1), charges the macros their Liberty power only. It gives 8.5 mW
 at idle (standard cells and macros at TT), of which 4.9 mW is in the standard
 cells and 3.6 mW in the macros, against 135.3 mW under the workload on the
 same basis. The macros then draw only their leakage, because every macro clock
@@ -396,8 +395,9 @@ clkbuf_leaf_13__024231_ (x = 33.9 um, y = 122.3 um on VDD and 122.0 um on
 VSS). The worst cells are the clock leaves in the 10 um channel between the
 two residual columns (x = 25.5 to 35.5 um), which has only the core's M5
 straps every 5.4 um, while the nearest feed columns are at x = 21.3 and 42.9
-um. Run signoff-ae1acaa gave the same figures on the same grid, and its drop
-map is ``runs/ir_drop_after.png``. This is an open item of the block.
+um. Run signoff-ae1acaa gave the same figures on the same grid. The drop map
+of signoff-09e85b1 is ``runs/ir_drop_after.png``. This is an open item of the
+block.
 
 A third grid was tried on a copy of the routed layout of signoff-09e85b1 (run
 ir3-c). It adds M5 every 1.08 um over the channel, and M6 every 4.32 um and M7
@@ -521,11 +521,11 @@ Hand-off views
 ``make handoff`` writes the views of the final layout into ``build/handoff/``.
 That is the layout of commit 09e85b1 (final DEF 27fc940aacac), the one that
 sign-off run signoff-09e85b1 read. The views described here were written from
-a copy of that run's build folder, and the checksums in ``SHA256SUMS`` are
-those of that copy. Every view is checked as it is written, and the target
+a copy of that run's build folder in a checkout of the release commit 6dda8ac
+(run handoff-6dda8ac), and the checksums in ``SHA256SUMS`` are those of that
+copy. Every view is checked as it is written, and the target
 fails on any check. It also runs each check once on a bad input first (``make
-handoff-bad``). On this layout the whole target took about five and a half
-minutes.
+handoff-bad``). On this layout the whole target took 317 s at four threads.
 
 .. list-table::
    :header-rows: 1
