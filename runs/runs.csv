@@ -34,3 +34,6 @@ ir3-b,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,M6 4.32 um M7 7.2 u
 ir3-c,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,a+b: model 2.89% VDD / 2.62% VSS; corrected 2.75% / 2.58%; M6 17.9% M7 15.7% channel M5 26.9%; not routed
 ir3-d,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,a + denser M6/M7 west of x=50: model 3.06% VDD / 3.03% VSS; corrected 2.94% / 2.95%; M6 17.9% west 14.4% east
 ir3-e,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,a + M7 7.2 um whole core: model 3.10% VDD / 2.91% VSS; corrected 2.95% / 2.82%; M6 14.4% M7 15.7%
+idle-09e85b1,2026-12-23,6dda8ac,2,sign-off power and ir,,,,,,61139,88523,64097,make drop-map-idle on the layout of signoff-09e85b1: 65.3 mW at the bench's idle window with full-rate macro figures; drop 1.69% and 1.72%; 93.3 mA a net
+handoff-6dda8ac,2026-12-23,6dda8ac,2,hand-off views,,,,,,61139,88523,64097,make handoff on the layout of signoff-09e85b1: 28 files; consistency 27960 port checks none beyond 3 ps
+release-6dda8ac,2026-12-23,6dda8ac,2,sign-off --release,16.6,0,6.9,0,0,61139,88523,64097,release run: SIGNOFF FAIL on ir alone (3.47% and 3.55%); 27 checks pass incl. record
