@@ -423,9 +423,19 @@ The seven-metal kit is derived at build time from the installed ASAP7
 technology LEF by removing M8, M9, V7, V8 and V9 and the vias and rules that use
 them. The grid has rails on M1 and M2, straps on M5 (0.12 um every 5.4 um), M6
 (0.288 um every 5.4 um) and M7 (0.544 um every 10.8 um, 7.6 um from the core
-edge, so that a strap pair lies over each residual column). Over the residual
-slices the M5 straps are five times denser (every 1.08 um). The macros join the
-grid from the M5 straps over their M4 pins.
+edge, so that a strap pair lies over each residual column). The M6 and M7
+straps take 14.4% and 10.5% of those layers' tracks, under the specification's
+20%. The M1 and M2 rails are only 18 nm wide, so the distance along a rail to
+the next M5 strap sets much of the drop under a busy cell. Over the rows a
+second M5 pair runs half-way between the core pairs, so that no cell is more
+than 1.35 um of rail from a strap. These extra straps stop 1 um short of every
+macro, because over the macros M5 is one of the three layers left to the buses
+that cross them. Over the residual slices and over the 10 um channel between
+the two residual columns the M5 straps are denser still (every 1.08 um). The
+channel holds clock leaf buffers and the residual buffer's logic, and had the
+worst drop of the block on the sparser grid. Every added strap is joined to
+each rail below it and to each M6 strap above it. The macros join the grid
+from the M5 straps over their M4 pins.
 
 Power enters at M7 feed points, one per net in each tile of at most 40 x 40 um.
 The feed array is laid out around the residual buffer, which draws the most
@@ -441,13 +451,15 @@ flat. Sign-off charges each macro its Liberty power at the workload plus the
 specification's full-rate figure. For a residual slice that was 7.8 + 1.2 mW
 while its two clock pins toggled every cycle, and 7.28% of drop at the residual
 columns on the first grid. The slices' clocks are now gated (see Clock
-structure), and the grid above was chosen on a trial of both changes on the
-routed layout (see the run records). With both, the sign-off from a clean
-checkout (run signoff-09e85b1) still reads 3.47% on VDD and 3.55% on VSS, at
-clock leaf buffers in the 10 um channel between the residual columns, which
-gets only the core M5. In the trial model, dense M5 over that channel with M6
-every 4.32 um and M7 every 7.2 um reads 2.75% and 2.58% (run ir3-c), for 17.9%
-and 15.7% of the M6 and M7 tracks. That grid is not built yet.
+structure). With the gates and the feed array above but the core M5 alone, the
+sign-off from a clean checkout (run signoff-09e85b1) still read 3.47% on VDD
+and 3.55% on VSS, at clock leaf buffers in the residual channel. The added M5
+straps were chosen on trials on that routed layout (see the run records), and
+the flow's layout with them reads 2.72% on VDD, at bank 0's list macro 1, and
+2.78% on VSS, at a clock root buffer at the south edge near x = 230 um (run
+m5grid-ir). Denser M6 and M7 read lower still in the trials, but the router
+could not close the buses over banks 2 and 3 with them, since M6 is the only
+horizontal layer over the macros.
 
 Clock structure
 ---------------

@@ -63,6 +63,8 @@ set pdn(m5_width) 0.12
 set pdn(m5_spacing) 0.072
 set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 0.3
+# Added M5 straps between the core pairs stop this far from a macro.
+set pdn(m5_macro_clearance) 1.0
 set pdn(m6_width) 0.288
 set pdn(m6_spacing) 0.096
 set pdn(m6_pitch) 5.4
