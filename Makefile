@@ -227,7 +227,8 @@ drop-map: $(KIT_STAMP)
 	    --limits signoff/$(DESIGN).limits.toml --png $(BUILD)/ir_drop.png --report $(BUILD)/feed_currents.txt
 
 # Static drop trial of a grid variant on a copy of the final layout, with a sign-off run's loads
-# (IR_VARIANT base, a, b, c, d or e). It reads the final layout as it stands and rebuilds nothing.
+# (IR_VARIANT base, or a to e and g to j as flow/ir_trial.tcl lists them). It reads the final layout as
+# it stands and rebuilds nothing.
 
 IR_VARIANT ?= base
 IR_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)

@@ -3,11 +3,13 @@
 source flow/settings.tcl
 
 # Variants: a dense M5 in the residual channel, b M6 every 4.32 um and M7 every 7.2 um, c both,
-# d a with b west of x = 50 um, e a with the M7 of b alone
+# d a with b west of x = 50 um, e a with the M7 of b alone, g c with every other new M6 strap left out
+# over the macro blocks of banks 2 and 3, where M6 is the only horizontal routing layer, h e with the
+# core M5 every 2.7 um, i a with the core M5 every 2.7 um, j i with the added M5 kept 1 um clear of the macros
 set variant $::env(IR_VARIANT)
 set signoff_run $::env(IR_SIGNOFF)
 set out $::env(IR_OUT)
-if {$variant ni {base a b c d e}} { error "unknown variant $variant (base, a, b, c, d or e)" }
+if {$variant ni {base a b c d e g h i j}} { error "unknown variant $variant (base, a, b, c, d, e, g, h, i or j)" }
 file mkdir $out
 
 read_lef $kit(tech_lef)
@@ -271,7 +273,7 @@ puts $report "channel x [um $channel_left] to [um $channel_right], y [um $channe
 
 # Straps go at the residual grid's pitch on the core grid's phase, over the rows of the channel
 # (which start 1 um clear of the west column), and skip the places of the core straps already there.
-if {$variant in {a c d e}} {
+if {$variant in {a c d e g h i j}} {
     set rows_left $channel_right
     set rows_right $channel_left
     foreach box [shapes VDD M2] {
@@ -314,8 +316,8 @@ if {$variant in {a c d e}} {
 # spacing. In d the new M6 and the old M6 east of the region
 # both run across the first old M7 pair east of x = 50 um, which joins them. Without that bridge the
 # bank 0 lists lose the M6 path from the feed column at x = 43 um and read near 5%.
-if {$variant in {b c d e}} {
-    set dense_m6 [expr {$variant ne "e"}]
+if {$variant in {b c d e g h}} {
+    set dense_m6 [expr {$variant ni {e h}}]
     set m6_pitch 4.32
     set m7_pitch 7.2
     set m6_half [dbu [expr {$pdn(m6_width) / 2}]]
@@ -338,6 +340,23 @@ if {$variant in {b c d e}} {
         set west_end [$core xMax]
         set east_start [expr {[$core xMax] + 1}]
         set m7_limit [$core xMax]
+    }
+    if {$variant eq "g"} {
+        set spans {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getBBox] xMin] < [dbu 200.0]} continue
+            lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+        set gaps {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span left right
+            if {[llength $gaps] && $left <= [lindex $gaps end 1] + [dbu 1.0]} {
+                lset gaps end 1 [expr {max($right, [lindex $gaps end 1])}]
+            } else {
+                lappend gaps [list $left $right]
+            }
+        }
+        puts $report "every other new M6 strap leaves out x [join [lmap gap $gaps {format {%s to %s} [um [lindex $gap 0]] [um [lindex $gap 1]]}] {, }]"
     }
     set centres {}
     foreach net_name {VDD VSS} {
@@ -372,8 +391,19 @@ if {$variant in {b c d e}} {
     foreach net_name {VDD VSS} {
         set m6 {}
         if {$dense_m6} {
+            set index 0
             foreach y [dict get $centres $net_name M6] {
-                lappend m6 [add_strap $net_name M6 [$core xMin] [expr {$y - $m6_half}] $west_end [expr {$y + $m6_half}]]
+                if {$variant eq "g" && $index % 2 == 1} {
+                    set start [$core xMin]
+                    foreach gap $gaps {
+                        lappend m6 [add_strap $net_name M6 $start [expr {$y - $m6_half}] [lindex $gap 0] [expr {$y + $m6_half}]]
+                        set start [lindex $gap 1]
+                    }
+                    lappend m6 [add_strap $net_name M6 $start [expr {$y - $m6_half}] $west_end [expr {$y + $m6_half}]]
+                } else {
+                    lappend m6 [add_strap $net_name M6 [$core xMin] [expr {$y - $m6_half}] $west_end [expr {$y + $m6_half}]]
+                }
+                incr index
             }
         }
         set m7 {}
@@ -390,6 +420,57 @@ if {$variant in {b c d e}} {
         }
         puts $report "$net_name new grid west of x [um $west_end]: [llength $m6] M6 straps every $m6_pitch um, [llength $m7] M7 straps\
             every $m7_pitch um, $m5_vias M5-M6 vias ($m5_skipped skipped for width), $m7_vias M6-M7 vias ($m7_skipped skipped)"
+    }
+}
+
+# Core M5 at half its pitch (h, i)
+
+# A strap goes half-way between each pair of full-height core straps, over the whole core, where it
+# meets no other M5 of either net, and is joined to the rails and to M6 at every crossing.
+if {$variant in {h i j}} {
+    set half [dbu [expr {$pdn(m5_pitch) / 2}]]
+    set pair [dbu [expr {$pdn(m5_width) + $pdn(m5_spacing)}]]
+    set taken {}
+    foreach net_name {VDD VSS} {
+        foreach box [shapes $net_name M5] { lappend taken [$box xMin] [$box xMax] }
+    }
+    foreach net_name {VDD VSS} {
+        set added {}
+        foreach box [shapes $net_name M5] {
+            if {[$box yMin] > [$core yMin] + [dbu 1.0] || [$box yMax] < [$core yMax] - [dbu 1.0]} continue
+            set left [expr {[$box xMin] + $half}]
+            set right [expr {[$box xMax] + $half}]
+            if {$right > [$core xMax]} continue
+            set clash 0
+            foreach {low high} $taken { if {$right > $low - $pair && $left < $high + $pair} { set clash 1 } }
+            if {$clash} continue
+            set spans [list [list [$box yMin] [$box yMax]]]
+            if {$variant eq "j"} {
+                foreach inst [$block getInsts] {
+                    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+                    set bbox [$inst getBBox]
+                    if {$right <= [$bbox xMin] - [dbu 1.0] || $left >= [$bbox xMax] + [dbu 1.0]} continue
+                    set low [expr {[$bbox yMin] - [dbu 1.0]}]
+                    set high [expr {[$bbox yMax] + [dbu 1.0]}]
+                    set kept {}
+                    foreach span $spans {
+                        lassign $span from to
+                        if {$to <= $low || $from >= $high} { lappend kept $span; continue }
+                        if {$from < $low} { lappend kept [list $from $low] }
+                        if {$to > $high} { lappend kept [list $high $to] }
+                    }
+                    set spans $kept
+                }
+            }
+            foreach span $spans {
+                lassign $span from to
+                if {$to - $from < [dbu 5.0]} continue
+                lappend added [add_strap $net_name M5 $left $from $right $to]
+            }
+        }
+        lassign [join_layers $net_name $added M2 [dict get $templates $net_name rails]] rails skipped_rails
+        lassign [join_layers $net_name $added M6 [dict get $templates $net_name m5m6]] m6 skipped_m6
+        puts $report "$net_name core M5 at half pitch: [llength $added] straps, $rails rail stacks, $m6 M6 vias, skipped $skipped_rails, $skipped_m6"
     }
 }
 
