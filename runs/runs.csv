@@ -37,3 +37,11 @@ ir3-e,2026-12-23,045b049,2,drop model,,,,,,61139,88523,64097,a + M7 7.2 um whole
 idle-09e85b1,2026-12-23,6dda8ac,2,sign-off power and ir,,,,,,61139,88523,64097,make drop-map-idle on the layout of signoff-09e85b1: 65.3 mW at the bench's idle window with full-rate macro figures; drop 1.69% and 1.72%; 93.3 mA a net
 handoff-6dda8ac,2026-12-23,6dda8ac,2,hand-off views,,,,,,61139,88523,64097,make handoff on the layout of signoff-09e85b1: 28 files; consistency 27960 port checks none beyond 3 ps
 release-6dda8ac,2026-12-23,6dda8ac,2,sign-off --release,16.6,0,6.9,0,0,61139,88523,64097,release run: SIGNOFF FAIL on ir alone (3.47% and 3.55%); 27 checks pass incl. record
+ir3c-flow,2026-12-24,83136ee,2,eco (stopped),-74.6,,7.9,0,2446,61139,88162,64097,grid of ir3-c built by the grid script (working change): global route -346.9 ps; route -191.9 ps with 15 violations; ECO stalled on M6 shorts over banks 2 and 3
+ir3-g,2026-12-24,16049a0,2,drop model,,,,,,61139,88523,64097,ir3-c with every other new M6 strap left out over banks 2 and 3: model 3.01% VDD / 3.03% VSS; corrected 2.84% / 2.85% at a clock root buffer at x=230
+ir3-h,2026-12-24,16049a0,2,drop model,,,,,,61139,88523,64097,ir3-e with core M5 pairs half-way between: model 2.94% VDD / 2.78% VSS; corrected 2.84% / 2.71%
+ir3-i,2026-12-24,16049a0,2,drop model,,,,,,61139,88523,64097,ir3-a with core M5 pairs half-way between: model 2.89% VDD / 2.92% VSS; corrected 2.66% / 2.71%; M6 and M7 unchanged
+ir3-j,2026-12-24,16049a0,2,drop model,,,,,,61139,88523,64097,ir3-i with the added M5 1 um clear of the macros: model 2.94% VDD / 2.98% VSS; corrected 2.72% / 2.76%
+m5half-flow,2026-12-24,83136ee,2,eco,-0.7,-1,10.7,0,0,61139,88750,64097,core M5 every 2.7 um with the channel straps (working change): route -53.0 ps; ECO left one slew pin on a net detoured 270 um over bank 2
+m5grid-flow,2026-12-24,e7f9498,2,eco,17.5,0,8.9,0,0,61139,86359,64097,half-way M5 pairs over the rows and channel straps: global route -192.8 ps; route -107.1 ps with no violation; one ECO round in 98 s
+m5grid-ir,2026-12-24,e7f9498,2,sign-off power and ir,,,,,,61139,86359,64097,static drop 2.72% VDD at bank 0 list macro 1 and 2.78% VSS at clkbuf_0__025106_ (230.3 9.7); power 194.59 mW
