@@ -45,3 +45,5 @@ ir3-j,2026-12-24,16049a0,2,drop model,,,,,,61139,88523,64097,ir3-i with the adde
 m5half-flow,2026-12-24,83136ee,2,eco,-0.7,-1,10.7,0,0,61139,88750,64097,core M5 every 2.7 um with the channel straps (working change): route -53.0 ps; ECO left one slew pin on a net detoured 270 um over bank 2
 m5grid-flow,2026-12-24,e7f9498,2,eco,17.5,0,8.9,0,0,61139,86359,64097,half-way M5 pairs over the rows and channel straps: global route -192.8 ps; route -107.1 ps with no violation; one ECO round in 98 s
 m5grid-ir,2026-12-24,e7f9498,2,sign-off power and ir,,,,,,61139,86359,64097,static drop 2.72% VDD at bank 0 list macro 1 and 2.78% VSS at clkbuf_0__025106_ (230.3 9.7); power 194.59 mW
+signoff-16049a0,2026-12-24,16049a0,2,sign-off,39.8,0,1.8,0,0,61139,86359,64097,make signoff with --record from a clean checkout: SIGNOFF PASS (28 checks; lock passed); static drop 2.72% VDD and 2.78% VSS; every own check passed
+handoff-d534b80,2026-12-24,d534b80,2,hand-off views,,,,,,61139,86359,64097,make handoff on the layout of signoff-16049a0: views built; consistency failed on out_valid hold (views 5.9 ps earlier than flat at SS func; 3 of 27960 checks beyond 3 ps)
