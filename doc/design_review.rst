@@ -279,20 +279,23 @@ check) and in the four-state simulator.
    * - CR-1
      - the clock-tree stage names the buffers by pin and lifts both residual
        gates: core_clk 338.7 to 397.2 ps at SS, the slices' clocks at 368.8
-       and 372.6 ps against a mean of 359.5; sign-off hold func +25.1, +15.7
-       and +9.8 ps, shift +25.1, +15.0 and +6.9 ps at SS, TT and FF; residual
-       macro inputs +91.6 ps at SS and +19.4 ps at FF, read data into
-       ``residual_q`` +298.9 ps setup at SS (timer on sign-off's parasitics)
-     - rel-ae1acaa-gr (repeated exactly by signoff-09e85b1), signoff-09e85b1
+       and 372.6 ps against a mean of 359.5; on the layout of 09e85b1
+       residual macro inputs +91.6 ps hold at SS and +19.4 ps at FF, read data
+       into ``residual_q`` +298.9 ps setup at SS (timer on sign-off's
+       parasitics); on the current layout sign-off hold func +23.9, +13.9 and
+       +8.6 ps, shift +18.4, +8.7 and +1.8 ps at SS, TT and FF
+     - rel-ae1acaa-gr, signoff-09e85b1, signoff-16049a0
    * - CR-2
-     - open: 3.47% on VDD and 3.55% on VSS, a plain open item with its
-       figure and cause
-     - signoff-09e85b1
+     - sign-off's own figure is met: 2.72% on VDD and 2.78% on VSS (was 3.47%
+       and 3.55% in signoff-09e85b1), SIGNOFF PASS
+     - signoff-16049a0
    * - CR-3
      - the trial read 4.64% and 4.53% at full activity and 3.01% in the model
-       at half; after the gates sign-off reads 3.47% and 3.55%; the third
-       trial's grid reads 2.75% and 2.58% in the model and is not built yet
-     - ir-trial-signoff, signoff-09e85b1, ir3-c
+       at half; after the gates sign-off read 3.47% and 3.55%; the third
+       trial's denser M6 and M7 did not route (ir3c-flow), and the half-way M5
+       over the rows with the channel straps reads 2.72% and 2.78% in sign-off
+       (the model of ir3-j read 2.72% and 2.76%)
+     - ir-trial-signoff, signoff-09e85b1, ir3c-flow, ir3-j, signoff-16049a0
    * - CR-4
      - write gate ``ENA`` +100.4 ps at SS from ``u_intake.slot_busy_q``, read
        gate +141.2 ps (timer on sign-off's parasitics)

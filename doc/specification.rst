@@ -455,9 +455,9 @@ structure). With the gates and the feed array above but the core M5 alone, the
 sign-off from a clean checkout (run signoff-09e85b1) still read 3.47% on VDD
 and 3.55% on VSS, at clock leaf buffers in the residual channel. The added M5
 straps were chosen on trials on that routed layout (see the run records), and
-the flow's layout with them reads 2.72% on VDD, at bank 0's list macro 1, and
-2.78% on VSS, at a clock root buffer at the south edge near x = 230 um (run
-m5grid-ir). Denser M6 and M7 read lower still in the trials, but the router
+the sign-off from a clean checkout with them reads 2.72% on VDD, at bank 0's
+list macro 1, and 2.78% on VSS, at a clock root buffer at the south edge near
+x = 230 um (run signoff-16049a0). Denser M6 and M7 read lower still in the trials, but the router
 could not close the buses over banks 2 and 3 with them, since M6 is the only
 horizontal layer over the macros.
 
