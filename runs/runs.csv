@@ -47,3 +47,4 @@ m5grid-flow,2026-12-24,e7f9498,2,eco,17.5,0,8.9,0,0,61139,86359,64097,half-way M
 m5grid-ir,2026-12-24,e7f9498,2,sign-off power and ir,,,,,,61139,86359,64097,static drop 2.72% VDD at bank 0 list macro 1 and 2.78% VSS at clkbuf_0__025106_ (230.3 9.7); power 194.59 mW
 signoff-16049a0,2026-12-24,16049a0,2,sign-off,39.8,0,1.8,0,0,61139,86359,64097,make signoff with --record from a clean checkout: SIGNOFF PASS (28 checks; lock passed); static drop 2.72% VDD and 2.78% VSS; every own check passed
 handoff-d534b80,2026-12-24,d534b80,2,hand-off views,,,,,,61139,86359,64097,make handoff on the layout of signoff-16049a0: views built; consistency failed on out_valid hold (views 5.9 ps earlier than flat at SS func; 3 of 27960 checks beyond 3 ps)
+idle-16049a0,2026-12-24,d534b80,2,sign-off power and ir,,,,,,61139,86359,64097,make drop-map-idle on the layout of signoff-16049a0: 65.3 mW at the bench's idle window with full-rate macro figures; drop 1.30% and 1.25%; 93.3 mA a net
