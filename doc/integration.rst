@@ -1,7 +1,7 @@
 waterfall-bsid integration notes
 ================================
 
-waterfall-bsid is one flat block of 88,523 placed cells and 28 SRAM macros on
+waterfall-bsid is one flat block of 86,359 placed cells and 28 SRAM macros on
 the seven-metal ASAP7 stack (M8 and M9 removed), closed at 1.45 GHz on a die of
 355.914 x 180.090 um. The chip places eight copies, one per ingress pipeline.
 These notes are for the owner of the level above and give what the block
@@ -9,17 +9,20 @@ needs from its surroundings and what it was checked for. The ports, formats,
 registers and resets are specified in the waterfall-bsid interface document.
 
 Every figure names the run that gave it. The layout is that of commit
-09e85b1, built and signed off from a clean checkout in run signoff-09e85b1.
-Its flow stages up to routing repeat run rel-ae1acaa-gr exactly, and the
-database of its routed ECO is the final one. The run table is
-``runs/runs.csv``.
+16049a0, built and signed off from a clean checkout in run signoff-16049a0.
+It differs from the layout of commit 09e85b1 (run signoff-09e85b1), which
+release 1.0 carries, only in the power grid. The RTL, synthesis, floorplan,
+pins and clocks are the same, and placement, the clock tree and routing were
+redone on the new grid. The hand-off views of release 1.0 are still those of
+the earlier layout (see Hand-off views). The run table is ``runs/runs.csv``.
 
 .. image:: ../runs/waterfall_bsid_floorplan.png
    :width: 900
-   :alt: floorplan of the layout of 09e85b1 (run signoff-09e85b1): residual slices R0 to R3 and R4 to R7 in two
-         columns at the west edge, banks 0 and 1 and banks 2 and 3 in two macro
-         blocks, lanes between the descriptor macros, builder and control
-         registers in the east strip, pins on the west, east and north edges
+   :alt: floorplan of run signoff-09e85b1, which the layout of 16049a0
+         keeps, with residual slices R0 to R3 and R4 to R7 in two columns at
+         the west edge, banks 0 and 1 and banks 2 and 3 in two macro blocks,
+         lanes between the descriptor macros, builder and control registers in
+         the east strip, pins on the west, east and north edges
 
 Clocks
 ------
@@ -30,15 +33,15 @@ Clocks
    * - clock
      - period
      - source
-     - insertion delay at SS after the clock tree, min / mean / max (signoff-09e85b1, clock-tree stage)
+     - insertion delay at SS after the clock tree, min / mean / max (signoff-16049a0, clock-tree stage)
    * - ``core_clk``
      - 689.66 ps
      - port, the reference of every budget below
-     - 338.7 / 359.4 / 397.2 ps (221.1 / 240.1 / 274.5 ps at FF)
+     - 294.4 / 312.8 / 370.8 ps (195.3 / 206.4 / 260.4 ps at FF)
    * - ``axi_clk``
      - 1379.32 ps
      - port, ``core_clk`` divided by two in the chip's clock divider
-     - 363.5 / 364.2 / 364.7 ps (238.3 / 239.3 / 239.9 ps at FF)
+     - 324.3 / 325.1 / 325.9 ps (213.3 / 214.7 / 215.7 ps at FF)
    * - ``scan_clk``
      - 5 ns
      - port, used only with ``scan_mode`` = 1
@@ -76,7 +79,7 @@ Resets
 
 Both resets are asynchronous at the pins. Each pin reaches only a two-flop
 synchronizer on its own clock, and the wire to it is held to one ``core_clk``
-period (met with 644.5 ps to spare at SS, signoff-09e85b1). Both clocks must
+period (met with 627.8 ps to spare at SS, signoff-16049a0). Both clocks must
 run during a reset, and metastability can add one edge to the counts above.
 
 A core reset alone drops ``in_ready`` two ``core_clk`` edges after the pin
@@ -85,7 +88,7 @@ later the core domain enters reset, and the sequence runs to its end even if
 the pin rises again. Policies, counters and any header or descriptor in flight
 are lost, so the parser and the rewrite engine must reset with the block or
 drop their side of the transfer. After the pin rises the block clears its
-policy rows (258 cycles in the bench of signoff-09e85b1) with ``in_ready`` low.
+policy rows (258 cycles in the bench of signoff-16049a0) with ``in_ready`` low.
 An AXI request accepted before the reset completes with SLVERR, and no new
 request is accepted until two ``axi_clk`` edges after the core leaves reset.
 
@@ -100,7 +103,7 @@ Port budgets
 
 Each budget is the delay outside the block, counted from the clock edge at the
 block's own registers (the register nearest the mean insertion delay of the
-tree). The margins are the worst slack of signoff-09e85b1 on paths from or to
+tree). The margins are the worst slack of signoff-16049a0 on paths from or to
 the ports of each interface. For inputs they are taken over the endpoints
 whose worst path starts at one of those ports.
 
@@ -117,31 +120,31 @@ whose worst path starts at one of those ports.
      - ``in_valid``, ``in_header`` in, ``in_ready`` out
      - ``core_clk``
      - 300 / 0 ps
-     - +16.6 / +70.6 ps
-     - +15.7 / +114.8 ps
+     - +42.4 / +55.4 ps
+     - +10.9 / +111.4 ps
    * - descriptor (east)
      - ``out_ready`` in, ``out_valid``, ``out_desc`` out
      - ``core_clk``
      - 345 / 0 ps
-     - +29.0 / +70.8 ps
-     - +20.2 / +57.1 ps
+     - +40.3 / +76.7 ps
+     - +19.5 / +47.4 ps
    * - AXI4-Lite (north)
      - ``s_axi_*``
      - ``axi_clk``
      - 690 / 0 ps
-     - +39.4 / +278.8 ps
-     - +10.1 / +16.9 ps
+     - +41.9 / +146.7 ps
+     - +12.6 / +16.2 ps
    * - scan shift (every edge)
      - every port in ``shift`` mode
      - ``scan_clk``
      - 2 / 0 ns
-     - +2,382.7 / +2,313.2 ps
-     - +6.9 / +55.3 ps
+     - +2,400.6 / +2,385.7 ps
+     - +1.8 / +47.7 ps
    * - resets (north)
      - ``core_rst_n``, ``axi_rst_n``
      - none
      - asynchronous
-     - +644.5 ps to the synchronizers
+     - +627.8 ps to the synchronizers
      - not timed
 
 The intake budget assumes that the parser abuts the west edge with its
@@ -150,22 +153,24 @@ is across a routing channel. The AXI budget gives the interconnect half the
 ``axi_clk`` period. Every input is assumed driven by a BUFx2_ASAP7_75t_R and
 every output loaded with 4 fF.
 
-Because the budgets count from the block's mean insertion delay (359.4 ps for
-``core_clk`` at SS after the clock tree, signoff-09e85b1), a neighbour's clock
+Because the budgets count from the block's mean insertion delay (312.8 ps for
+``core_clk`` at SS after the clock tree, signoff-16049a0), a neighbour's clock
 must reach its own registers at the same time, or the difference comes out of
 the budget. The minimum delays are 0 ps, so a neighbour clocked earlier than
 the block takes its skew out of the hold margins above, which are smallest on
-``s_axi_awaddr`` (+10.1 ps) and ``in_header`` (+15.7 ps). Note that the worst
-setup path of the whole block starts at ``in_valid`` (+16.6 ps at SS, into the
-enable of the intake's clock gate), so the parser must drive it within its 300
-ps. In shift mode the smallest hold margin is at ``scan_in[1]`` (+6.9 ps at
-FF), which is also the worst hold of the block.
+``in_header`` (+10.9 ps) and ``s_axi_wdata`` (+12.6 ps). The input setup
+margins at SS are close to the worst setup path of the whole block (+39.8 ps,
+inside the control registers), so the parser must drive ``in_valid`` (+42.4
+ps, into the enable of the intake's clock gate) within its 300 ps and the
+rewrite engine ``out_ready`` (+40.3 ps) within its 345 ps. In shift mode the
+smallest hold margin is at ``scan_in[13]`` (+1.8 ps at FF), which is also the
+worst hold of the block.
 
 Pins
 ----
 
 The pins are placed at the floorplan, and the positions below are those of
-the final layout of signoff-09e85b1. Pin shapes are 0.084 x 0.024 um on M4 and
+the final layout of signoff-16049a0. Pin shapes are 0.084 x 0.024 um on M4 and
 0.024 x 0.084 um on M5. Coordinates are from the die's lower left corner.
 
 .. list-table::
@@ -203,7 +208,7 @@ the final layout of signoff-09e85b1. Pin shapes are 0.084 x 0.024 um on M4 and
      - x 182.5 to 182.9 um, inside the 10 um window at the centre of the edge
        (x 173.0 to 183.0 um)
 
-The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-09e85b1),
+The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-16049a0),
 so the chip's routing and grid can use those layers over it. The supply pins
 of the abstract are squares of 0.544 um on M7 at the feed points (see Power),
 where the chip's grid reaches the block's M7 straps through V7.
@@ -212,7 +217,7 @@ Power
 -----
 
 At full load (the bench's ``workload`` test, power at TT and 0.7 V) one copy
-draws 197.0 mW, which is 281.4 mA on each net (signoff-09e85b1). The macros
+draws 194.6 mW, which is 278.0 mA on each net (signoff-16049a0). The macros
 take 142.1 mW of it, with the specification's full-rate figures.
 
 The static drop was analysed with ideal supplies at 45 feed points a net on
@@ -225,7 +230,7 @@ fourth columns aim at x = 85 and 125 um. The M7 strap pairs are 10.8 um apart,
 starting 7.6 um in from the core edge, so a pair lies over each residual
 column. The table gives the current that enters at each point, summed over
 the grid resistors that leave it, as ``make drop-map`` lists it for
-signoff-09e85b1. Each cell holds VDD / VSS in mA.
+signoff-16049a0. Each cell holds VDD / VSS in mA.
 
 .. list-table::
    :header-rows: 1
@@ -237,72 +242,73 @@ signoff-09e85b1. Each cell holds VDD / VSS in mA.
      - y 125.199
      - y 160.353
    * - 21.328, 20.560
-     - 5.7 / 5.9
+     - 5.7 / 5.8
      - 8.4 / 7.2
-     - 10.2 / 10.7
-     - 10.1 / 10.5
-     - 5.6 / 5.1
+     - 10.2 / 10.5
+     - 9.8 / 10.2
+     - 5.6 / 5.2
    * - 42.896, 42.128
-     - 6.9 / 7.1
-     - 8.8 / 8.0
-     - 10.2 / 10.6
-     - 9.9 / 10.6
-     - 6.8 / 6.5
+     - 6.8 / 7.0
+     - 8.6 / 7.8
+     - 10.0 / 10.4
+     - 9.6 / 10.4
+     - 6.7 / 6.4
    * - 86.096, 85.328
-     - 7.0 / 7.0
+     - 7.1 / 7.0
      - 6.4 / 6.5
      - 7.0 / 6.7
      - 6.2 / 6.5
-     - 6.8 / 6.8
+     - 6.9 / 6.7
    * - 129.296, 128.528
-     - 7.1 / 7.1
-     - 6.5 / 6.5
-     - 6.5 / 6.3
-     - 5.6 / 5.8
+     - 7.0 / 7.0
      - 6.3 / 6.3
+     - 6.5 / 6.2
+     - 5.4 / 5.7
+     - 6.2 / 6.1
    * - 172.496, 171.728
-     - 6.8 / 6.8
-     - 5.9 / 6.0
+     - 6.7 / 6.6
+     - 5.8 / 5.8
      - 6.2 / 6.0
-     - 5.4 / 5.6
-     - 5.0 / 4.9
-   * - 215.696, 214.928
-     - 8.0 / 8.0
-     - 6.6 / 6.7
-     - 6.1 / 5.9
-     - 4.8 / 5.0
+     - 5.2 / 5.5
      - 4.9 / 4.8
+   * - 215.696, 214.928
+     - 7.7 / 7.8
+     - 6.4 / 6.5
+     - 6.2 / 5.9
+     - 4.7 / 4.9
+     - 4.8 / 4.7
    * - 258.896, 258.128
-     - 6.3 / 6.3
-     - 5.6 / 5.7
-     - 5.8 / 5.5
-     - 4.9 / 5.3
-     - 5.6 / 5.5
+     - 6.3 / 6.2
+     - 5.5 / 5.6
+     - 5.7 / 5.4
+     - 4.8 / 5.2
+     - 5.4 / 5.4
    * - 291.344, 290.576
-     - 5.9 / 5.8
-     - 5.3 / 5.4
-     - 5.5 / 5.2
-     - 4.8 / 5.1
+     - 5.8 / 5.8
+     - 5.2 / 5.3
+     - 5.4 / 5.2
+     - 4.7 / 5.0
      - 5.3 / 5.3
    * - 334.544, 333.776
-     - 4.8 / 4.9
-     - 4.3 / 4.4
-     - 3.1 / 3.0
-     - 2.5 / 2.6
-     - 4.0 / 4.1
+     - 5.1 / 5.1
+     - 4.2 / 4.3
+     - 3.2 / 3.1
+     - 2.5 / 2.7
+     - 4.0 / 4.0
 
-The two columns over the residual buffer carry 5.1 to 10.7 mA a point, most
-of it in the middle three rows, against 2.5 to 8.0 mA at the others. The
-points sum to 281.4 mA on each net. For eight copies the chip must deliver
-about 2.25 A on each net at full load.
+The two columns over the residual buffer carry 5.2 to 10.5 mA a point, most
+of it in the middle three rows, against 2.5 to 7.8 mA at the others. The
+points sum to 278.0 mA on each net. For eight copies the chip must deliver
+about 2.22 A on each net at full load.
 
 At idle (the bench's ``idle`` test) sign-off's power and drop analyses of the
-same layout (``make drop-map-idle``) give 65.3 mW, or 93.3 mA on each net. Of
-that, 59.2 mW is in the macros, because sign-off still charges every macro the
-specification's full-rate figure on top of its Liberty power, so the idle
-currents read high. The drop at idle is 11.8 mV (1.69%) on VDD and 12.0 mV
-(1.72%) on VSS, at the same clock leaf buffer as at full load. The feed points
-are the same, and each cell holds VDD / VSS in mA.
+same layout (``make drop-map-idle``, run idle-16049a0) give 65.3 mW, or 93.3
+mA on each net. Of that, 59.2 mW is in the macros, because sign-off still
+charges every macro the specification's full-rate figure on top of its Liberty
+power, so the idle currents read high. The drop at idle is 9.1 mV (1.30%) on
+VDD and 8.7 mV (1.25%) on VSS, both at the clock buffer
+``clkbuf_5_1__f__024231_`` (x = 82.2 um, y = 74.8 um). The feed points are the
+same, and each cell holds VDD / VSS in mA.
 
 .. list-table::
    :header-rows: 1
@@ -317,43 +323,43 @@ are the same, and each cell holds VDD / VSS in mA.
      - 1.5 / 1.6
      - 2.2 / 1.9
      - 2.6 / 2.7
-     - 2.6 / 2.7
-     - 1.3 / 1.2
+     - 2.5 / 2.6
+     - 1.4 / 1.3
    * - 42.896, 42.128
-     - 2.3 / 2.4
-     - 2.8 / 2.6
-     - 3.3 / 3.3
-     - 3.1 / 3.3
-     - 2.2 / 2.0
+     - 2.3 / 2.3
+     - 2.8 / 2.5
+     - 3.2 / 3.3
+     - 3.0 / 3.2
+     - 2.2 / 2.1
    * - 86.096, 85.328
      - 3.0 / 3.0
      - 2.8 / 2.8
-     - 2.9 / 2.8
+     - 3.0 / 2.8
      - 2.6 / 2.7
-     - 2.7 / 2.7
+     - 2.8 / 2.8
    * - 129.296, 128.528
-     - 2.6 / 2.6
+     - 2.7 / 2.6
      - 2.4 / 2.4
-     - 2.3 / 2.3
+     - 2.4 / 2.3
      - 1.8 / 1.9
-     - 1.8 / 1.8
+     - 1.8 / 1.9
    * - 172.496, 171.728
      - 1.4 / 1.4
-     - 1.2 / 1.3
      - 1.2 / 1.2
+     - 1.2 / 1.1
      - 1.0 / 1.0
-     - 1.3 / 1.2
-   * - 215.696, 214.928
-     - 2.5 / 2.5
-     - 2.1 / 2.1
-     - 1.7 / 1.6
      - 1.3 / 1.3
-     - 1.9 / 1.9
+   * - 215.696, 214.928
+     - 2.4 / 2.4
+     - 2.0 / 2.1
+     - 1.8 / 1.7
+     - 1.3 / 1.3
+     - 1.9 / 1.8
    * - 258.896, 258.128
      - 2.7 / 2.7
-     - 2.5 / 2.5
+     - 2.4 / 2.5
      - 2.6 / 2.4
-     - 2.2 / 2.4
+     - 2.2 / 2.3
      - 2.5 / 2.5
    * - 291.344, 290.576
      - 2.5 / 2.5
@@ -362,23 +368,22 @@ are the same, and each cell holds VDD / VSS in mA.
      - 2.2 / 2.3
      - 2.4 / 2.4
    * - 334.544, 333.776
-     - 0.8 / 0.9
-     - 0.8 / 0.9
      - 0.9 / 0.9
+     - 0.9 / 0.9
+     - 1.0 / 1.0
      - 0.8 / 0.9
      - 1.1 / 1.1
 
 At idle the points carry 0.8 to 3.3 mA each. For eight idle copies the chip
-must deliver about 0.75 A on each net. The idle analysis reports a failure,
-but only because the static drop, listed as open for full load, passes at
-idle. Its power and drop items passed.
+must deliver about 0.75 A on each net. The idle analysis passed its power and
+drop items.
 
 The project's idle power check, one of the own checks that ``make signoff``
-runs after sign-off (signoff-09e85b1), charges the macros their Liberty power only. It gives 8.5 mW
-at idle (standard cells and macros at TT), of which 4.9 mW is in the standard
-cells and 3.6 mW in the macros, against 135.3 mW under the workload on the
-same basis. The macros then draw only their leakage, because every macro clock
-is gated off at idle.
+runs after sign-off (signoff-16049a0), charges the macros their Liberty power
+only. It gives 8.5 mW at idle (standard cells and macros at TT), of which 4.8
+mW is in the standard cells and 3.6 mW in the macros, against 132.8 mW under
+the workload on the same basis. The macros then draw only their leakage,
+because every macro clock is gated off at idle.
 
 IR budget
 ---------
@@ -389,23 +394,17 @@ supply. The drop of the chip's grid from its bumps to those points adds to the
 block's own and is the top level's to budget. A chip grid that reaches the
 straps elsewhere, or at fewer points, also changes the block's share.
 
-The block does not meet its own limit yet. Run signoff-09e85b1 gives 24.3 mV
-(3.47%) on VDD and 24.8 mV (3.55%) on VSS, both at the clock leaf buffer
-clkbuf_leaf_13__024231_ (x = 33.9 um, y = 122.3 um on VDD and 122.0 um on
-VSS). The worst cells are the clock leaves in the 10 um channel between the
-two residual columns (x = 25.5 to 35.5 um), which has only the core's M5
-straps every 5.4 um, while the nearest feed columns are at x = 21.3 and 42.9
-um. Run signoff-ae1acaa gave the same figures on the same grid. The drop map
-of signoff-09e85b1 is ``runs/ir_drop_after.png``. This is an open item of the
-block.
-
-A third grid was tried on a copy of the routed layout of signoff-09e85b1 (run
-ir3-c). It adds M5 every 1.08 um over the channel, and M6 every 4.32 um and M7
-every 7.2 um over the whole core. The trial's static model, calibrated pin by
-pin against signoff-09e85b1, reads 2.75% on VDD and 2.58% on VSS. That grid
-has not been built through the flow and sign-off yet. Note that it moves 35 of
-the 45 feed points of each net by up to 3.6 um, so the abstract's supply pins
-and the table under Power will change with it.
+The block meets its own limit with about 0.2 point to spare. Run
+signoff-16049a0 gives 19.0 mV (2.72%) on VDD at bank 0's list macro 1
+(``g_bank[0].u_policy_bank.g_list[1].u_list_ram.u_macro``, x = 55.5 um, y =
+128.3 um) and 19.5 mV (2.78%) on VSS at the clock buffer
+``clkbuf_0__025106_`` (x = 230.3 um, y = 9.7 um). This grid adds M5 pairs
+to the core grid. Over the rows a second pair lies half-way between the core
+pairs, and over the channel between the two residual columns there is a pair
+every 1.08 um. M6, M7 and the feed points are as before. The change is
+described in the waterfall-bsid specification, Power grid, and in the run
+records. The drop map of signoff-16049a0 is ``runs/ir_drop_after.png``, and
+``runs/ir_drop_before.png`` is that of the first grid (run signoff-a2050d4).
 
 Scan
 ----
@@ -433,13 +432,13 @@ final netlist, and no scan DEF is written.
      - not inverted
      - none
 
-That is 21,409 flops (signoff-09e85b1). ASAP7's scan flops have only an
+That is 21,409 flops (signoff-16049a0). ASAP7's scan flops have only an
 inverted output, so a chain of odd length inverts. The lockup latch (DLLx1_ASAP7_75t_R)
 is clocked by the launching flop's clock and holds the data for half a cycle
 where the chain crosses from one tree to the other. The scan shift simulation
 of the project's checks shifts 64 bits through every chain of the final
 netlist with the lengths and polarities of the map, and passed on the layout
-of signoff-09e85b1.
+of signoff-16049a0.
 
 Both ends of every chain pass an AND with ``scan_mode``, so with
 ``scan_mode`` = 0 every ``scan_out`` is 0 and the ``scan_in`` pins are ignored,
@@ -447,8 +446,9 @@ and the scan ports need no functional budget. With ``scan_mode`` = 1 both
 clock roots select ``scan_clk`` and the synchronized resets are held inactive.
 ``scan_en`` = 1 then shifts the chains at up to 200 MHz. With ``scan_en`` = 0
 the flops capture their functional inputs on ``scan_clk``, and capture-mode
-timing was met at SS and FF (setup +642.8 / +668.7 ps, hold +24.8 / +8.0 ps,
-signoff-09e85b1 on the flow's parasitics). In functional operation
+timing was met at SS and FF in signoff-16049a0 (setup +626.9 / +660.7 ps and
+hold +18.5 / +1.3 ps on the flow's parasitics, setup +627.8 / +661.0 ps and
+hold +19.7 / +2.4 ps on sign-off's). In functional operation
 ``scan_mode`` and ``scan_en`` must be held at 0.
 
 Clock gating
@@ -459,7 +459,7 @@ The block has 13 instantiated clock gates. Eleven gate the lanes, the banks
 control registers' source table and counters. The other two gate the residual
 buffer's register files, with ``rclk`` gated by the read enable and ``wclk``
 by the write enable (the intake's hand-off). Synthesis added 2,413 gates on
-register enables (signoff-09e85b1). Every gate is an ICG cell whose test
+register enables (signoff-16049a0). Every gate is an ICG cell whose test
 enable is ``scan_en``, the ``test_enable`` input of the ``clock_gate`` wrapper
 for the instantiated ones. In shift every gate is therefore transparent. In
 capture and in functional operation the gates follow their enables, which is
@@ -467,11 +467,11 @@ what the ``func`` and capture constraints time.
 
 The two residual gates clock only macros, so the clock-tree stage lifts them
 up the tree, to the net whose arrival brings the slices' clocks nearest the
-mean register arrival. Their macros are clocked at 368.8 ps (read) and 372.6
-ps (write) against a mean of 359.5 ps at SS (clock-tree stage of
-signoff-09e85b1). The lift leaves their enables less time. The write gate's
-enable meets setup at SS by +100.4 ps and the read gate's by +141.2 ps
-(signoff-09e85b1).
+mean register arrival. Their macros are clocked at 320.8 ps (read) and 325.2
+ps (write) against a mean of 312.8 ps at SS (clock-tree stage of
+signoff-16049a0). The lift leaves their enables less time. The write gate's
+enable meets setup at SS by +104.6 ps and the read gate's by +200.5 ps
+(signoff-16049a0).
 
 At idle only the clock trunks, the gate enables, the AXI slave and the control
 registers toggle, and the residual slices' clocks stop with the rest.
@@ -479,25 +479,25 @@ registers toggle, and the residual slices' clocks stop with the rest.
 Checks and estimates
 --------------------
 
-Run signoff-09e85b1 checked the routed layout for timing with extracted
-parasitics at SS, TT and FF in ``func`` and ``shift`` (setup +16.6 ps at SS,
-hold +6.9 ps at FF), slew and capacitance (no pin over the limits, worst slew
-0.313 ns against 0.32 ns at SS), routing, DRC and LVS, equivalence of the final
+Run signoff-16049a0 checked the routed layout for timing with extracted
+parasitics at SS, TT and FF in ``func`` and ``shift`` (setup +39.8 ps at SS,
+hold +1.8 ps at FF), slew and capacitance (no pin over the limits, worst slew
+0.303 ns against 0.32 ns at SS), routing, DRC and LVS, equivalence of the final
 netlist with the RTL, gate-level simulation, coverage, power and static drop.
-Its 26 checks passed, and the static drop is the only open one. The comparison
-with the project's locked limits could not run in the clean checkout, and it
-passed when run alone in the project's own checkout on the same files. The
-project's own checks added capture-mode timing, the scan shift simulation, the
-four-state simulation, the idle power check, the GDS layer scan and the strap,
-SLVT and feed-point checks, and all of these passed on the same layout.
+All 28 checks that apply passed, the comparison with the project's locked
+limits among them, and the verdict is SIGNOFF PASS. The project's own checks
+added capture-mode timing, the scan shift simulation, the four-state
+simulation, the idle power check, the GDS layer scan, the layout, strap, SLVT
+and feed-point checks and the cell count, and all of these passed on the same
+layout.
 
 Some figures are estimates, or were not checked at all.
 
 - The SRAM macros have typical timing views only, which the constraints derate
   by 10% at every corner. Every path to or from a macro pin at SS and FF is an
-  estimate. The worst of them are +19.4 ps of hold at FF, into the write data
-  of residual slice 4, and +64.1 ps of setup at SS, into the write data of
-  bank 2's descriptor macro (signoff-09e85b1).
+  estimate. The worst of them are +17.7 ps of hold at FF, into the write data
+  of bank 2's list macro 1, and +49.6 ps of setup at SS, into the write data
+  of bank 2's descriptor macro (signoff-16049a0).
 - Macro power is the Liberty power plus the specification's figure for each
   macro at full rate, and the activity comes from a simulation without cell
   delays, so glitch power is left out. Power, the feed currents and the drop
@@ -506,8 +506,8 @@ Some figures are estimates, or were not checked at all.
   currents were not judged against electromigration limits.
 - ASAP7 has no LVS deck and no antenna rules. LVS traced the metal and vias to
   the cells' pins without extracting devices, and no antenna check was made.
-  The DRC deck ran on 137 of the die's 684 windows, and 83,170 markers in 14
-  rules that stock blocks also break were not judged (signoff-09e85b1).
+  The DRC deck ran on 137 of the die's 684 windows, and 105,339 markers in 14
+  rules that stock blocks also break were not judged (signoff-16049a0).
 - The macros have no layout in the kit. DRC and LVS took them as their LEF
   pins, and the GDS holds empty cells for them.
 - One set of RC rules serves the slow and the fast corner.
@@ -519,13 +519,24 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/``.
-That is the layout of commit 09e85b1 (final DEF 27fc940aacac), the one that
-sign-off run signoff-09e85b1 read. The views described here were written from
-a copy of that run's build folder in a checkout of the release commit 6dda8ac
-(run handoff-6dda8ac), and the checksums in ``SHA256SUMS`` are those of that
-copy. Every view is checked as it is written, and the target
+The views released with 1.0 are those of the layout of commit 09e85b1 (final
+DEF 27fc940aacac), which sign-off run signoff-09e85b1 read. They were written
+from a copy of that run's build folder in a checkout of the release commit
+6dda8ac (run handoff-6dda8ac), and the checksums in ``SHA256SUMS`` are those
+of that copy. The figures of this section are those of handoff-6dda8ac unless
+another run is named. Every view is checked as it is written, and the target
 fails on any check. It also runs each check once on a bad input first (``make
-handoff-bad``). On this layout the whole target took 317 s at four threads.
+handoff-bad``). In handoff-6dda8ac the whole target took 317 s at four threads.
+
+On the current layout (final DEF 61de369589b4) ``make handoff`` (run
+handoff-d534b80) wrote every view, but its consistency check failed. Of the
+27,960 port checks, 3 differ from flat timing by more than 3 ps, and all three
+are the hold of ``out_valid``. The views give it 125.9 ps of hold slack against
+131.8 ps flat at SS in the functional mode, and 78.1 ps against 83.4 ps at FF
+in shift and capture. The views therefore have ``out_valid`` change earlier
+than flat timing does, which is pessimistic for hold at the receiver, but the
+check is not met, so these views are not released. Release 1.0 keeps the views
+of the 09e85b1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -594,11 +605,11 @@ session for each mode and corner.
   the SDC. That matters for ``axi_clk``, whose edge may come 0 to 60 ps after
   ``core_clk``'s.
 
-Take the functional mode at SS as an example. ``core_clk`` reaches its
-reference register 311.4 ps (early) to 365.9 ps (late) after its pin, so the
-intake inputs get ``-max 665.9`` (300 + 365.9) and ``-min 311.4``. The
-descriptor outputs get ``-max 20.1`` (345 - 311.4 - 13.5 ps of common path)
-and ``-min -352.4`` (0 - 365.9 + 13.5). The worst hold path of ``out_valid``
+Take the functional mode at SS of DEF 27fc940aacac as an example.
+``core_clk`` reaches its reference register 311.4 ps (early) to 365.9 ps
+(late) after its pin, so the intake inputs get ``-max 665.9`` (300 + 365.9)
+and ``-min 311.4``. The descriptor outputs get ``-max 20.1``
+(345 - 311.4 - 13.5 ps of common path) and ``-min -352.4`` (0 - 365.9 + 13.5). The worst hold path of ``out_valid``
 shares 28.0 ps, so it gets ``-min -337.9``. ``axi_clk`` reaches its reference
 register 308.7 to 356.1 ps after its source latency, so the AXI4-Lite inputs
 get ``-max 1046.1`` (690 + 356.1). A group's outputs share the figure that
@@ -635,9 +646,10 @@ already hold them. The 10% derates of the SRAM macros are left out, since they
 name cells inside the block. Each file's first line says that it is generated
 and by what. The copies are committed with the project, and ``make handoff``
 fails when a new layout no longer gives the same figures. ``make
-handoff-sdc`` then writes them again for committing. The committed copies
-were written from DEF 27fc940aacac, and ``make handoff`` on that layout found
-them unchanged.
+handoff-sdc`` then writes them again for committing. The copies in the project
+are now those of DEF 61de369589b4, and ``make handoff`` on that layout
+(handoff-d534b80) found them unchanged. Release 1.0 holds those of DEF
+27fc940aacac, from which the example and the table above come.
 
 Stack set-up script
 ~~~~~~~~~~~~~~~~~~~
@@ -680,11 +692,14 @@ Liberty and SDC at each mode and corner, and every port's setup and hold slack
 is compared with flat timing of the final layout at the same corner. The
 tolerance is 3 ps on every port and check. All 27,960 checks of the three
 modes and corners pass on DEF 27fc940aacac, and the largest difference is 1.6
-ps (hold of ``in_header[562]`` at FF in shift and capture). On the layout of
-a2050d4 plain OpenSTA, given the same files, gave the same slacks in the
-functional mode at SS. That comparison was not repeated on this layout.
+ps (hold of ``in_header[562]`` at FF in shift and capture). On DEF
+61de369589b4 (handoff-d534b80) the three checks of ``out_valid`` given above
+fail, and the largest of the other differences is 1.9 ps, again at
+``in_header[562]``. On the layout of a2050d4 plain OpenSTA, given the same
+files, gave the same slacks in the functional mode at SS. That comparison was
+not repeated on later layouts.
 
-.. list-table:: Worst port slack of each group, view / flat, functional mode (DEF 27fc940aacac)
+.. list-table:: Worst port slack of each group, view / flat, functional mode (DEF 27fc940aacac, handoff-6dda8ac)
    :header-rows: 1
 
    * - ports
@@ -726,7 +741,7 @@ functional mode at SS. That comparison was not repeated on this layout.
 The clock ports and the resets are not compared. The views fold the
 synchronizers' clock latency into the reset arcs, so the reset bound reads
 about 300 ps looser at the top than in the block, where it was met with 644.5
-ps to spare (signoff-09e85b1).
+ps to spare in the 09e85b1 layout (signoff-09e85b1).
 
 The flat timing above is the flow's own. Run signoff-09e85b1, which extracts
 its own parasitics and picks its own reference registers, reads the outputs
@@ -738,19 +753,20 @@ both readings, since the sign-off run of the same layout was at hand. Note
 that the views are the more optimistic reading at the AXI4-Lite outputs.
 Their hold margin at FF is 84.2 ps in the views and 16.9 ps in
 signoff-09e85b1, so a top that clocks the interconnect early must keep to the
-smaller figure.
+smaller figure. The current layout reads the same way, with 74.2 ps flat and
+16.2 ps in signoff-16049a0 (``consistency.txt`` of handoff-d534b80).
 
 Estimates
 ~~~~~~~~~
 
-In signoff-09e85b1 no worst path into an SRAM pin starts at a port, and no
-output's worst path starts at an SRAM pin. The port arcs, the hand-off SDC and
-the consistency figures therefore do not rest on the SRAM macros'
-typical-only views. What does rest on them is the block's
-internal timing behind the views, that is the register-to-macro and
-macro-to-register paths at SS and FF. The worst of these are +19.4 ps of hold
-at FF into residual slice 4 and +64.1 ps of setup at SS into bank 2's
-descriptor macro (signoff-09e85b1). The worst internal setup path of the flow,
-which sets the views' minimum period of ``core_clk`` (664.5 ps at SS), runs
-between registers only, from the builder's capture registers to its pack
-registers.
+For the released views of the 09e85b1 layout, no worst path into an SRAM pin
+in signoff-09e85b1 starts at a port, and no output's worst path starts at an
+SRAM pin. The port arcs, the hand-off SDC and the consistency figures
+therefore do not rest on the SRAM macros' typical-only views. What does rest
+on them is the block's internal timing behind the views, that is the
+register-to-macro and macro-to-register paths at SS and FF. The worst of
+these are +19.4 ps of hold at FF into residual slice 4 and +64.1 ps of setup
+at SS into bank 2's descriptor macro (signoff-09e85b1). The worst internal
+setup path of the flow, which sets the views' minimum period of ``core_clk``
+(664.5 ps at SS), runs between registers only, from the builder's capture
+registers to its pack registers.
