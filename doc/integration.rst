@@ -18,9 +18,8 @@ the earlier layout (see Hand-off views). The run table is ``runs/runs.csv``.
 
 .. image:: ../runs/waterfall_bsid_floorplan.png
    :width: 900
-   :alt: floorplan of run signoff-09e85b1, which the layout of 16049a0
-         keeps, with residual slices R0 to R3 and R4 to R7 in two columns at
-         the west edge, banks 0 and 1 and banks 2 and 3 in two macro blocks,
+   :alt: floorplan of the layout of 16049a0 (run signoff-16049a0): residual
+         slices R0 to R3 and R4 to R7 in two columns at the west edge, banks 0 and 1 and banks 2 and 3 in two macro blocks,
          lanes between the descriptor macros, builder and control registers in
          the east strip, pins on the west, east and north edges
 
