@@ -110,3 +110,11 @@ against a tolerance of 3 ps. The other 27,957 port checks were within it.
 Earlier is pessimistic for hold at the receiver, but the check stands failed,
 so these views are not released and ``signoff run --release`` was not run on
 this layout. Release 1.0 and its views remain those of the 09e85b1 layout.
+
+A first look at the cause, not yet confirmed: the flat timing of the hand-off
+gives each output the common clock path that its worst path shares with the
+reference register (the CRPR credit, which a timing view cannot carry). For
+``out_valid`` the setup credit is 26.0 ps against 16.9 ps for every other
+descriptor output, while its hold credit is listed as 16.9 ps like theirs, and
+the hold difference (5.9 ps at SS) is of the size of that extra shared path.
+The check's figures are in ``build/handoff/consistency.txt`` of the run.
