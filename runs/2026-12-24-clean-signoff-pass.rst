@@ -111,10 +111,21 @@ Earlier is pessimistic for hold at the receiver, but the check stands failed,
 so these views are not released and ``signoff run --release`` was not run on
 this layout. Release 1.0 and its views remain those of the 09e85b1 layout.
 
-A first look at the cause, not yet confirmed: the flat timing of the hand-off
-gives each output the common clock path that its worst path shares with the
-reference register (the CRPR credit, which a timing view cannot carry). For
-``out_valid`` the setup credit is 26.0 ps against 16.9 ps for every other
-descriptor output, while its hold credit is listed as 16.9 ps like theirs, and
-the hold difference (5.9 ps at SS) is of the size of that extra shared path.
-The check's figures are in ``build/handoff/consistency.txt`` of the run.
+The cause was found with the timer on the final layout at SS in func, on the
+flow's parasitics. The worst hold path to ``out_valid`` starts at the
+builder's ``out_valid`` register and shares 16.9 ps of clock path with the
+reference register (the CRPR credit), like every other descriptor output. A
+second path, from ``request_delay[5]``, shares 26.0 ps:
+
+.. code-block:: text
+
+   out_valid min slack 131.776 crpr 16.862 start u_srh_builder.out_valid$_DFF_P_/QN
+   out_valid min slack 135.120 crpr 26.049 start request_delay[5]$_DFF_P_/QN
+
+A timing view cannot carry a credit per path, and the hand-off SDC gives each
+port the credit of its worst path. In the views the second path therefore
+reads 135.1 - 26.0 + 16.9 = 125.9 ps, which is the views' figure, and becomes
+the worst. The views are pessimistic there by 5.9 ps at SS and are not wrong
+anywhere else. Whether the consistency check should accept a pessimistic
+difference that a second path's credit explains, or the SDC should carry it,
+is left open, and no release is made until it is settled.
