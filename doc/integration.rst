@@ -535,7 +535,11 @@ are the hold of ``out_valid``. The views give it 125.9 ps of hold slack against
 in shift and capture. The views therefore have ``out_valid`` change earlier
 than flat timing does, which is pessimistic for hold at the receiver, but the
 check is not met, so these views are not released. Release 1.0 keeps the views
-of the 09e85b1 layout.
+of the 09e85b1 layout. The cause is a second hold path to ``out_valid``, from
+``request_delay[5]``, which shares 26.0 ps of clock path with the reference
+register where the worst path shares 16.9 ps. The views cannot carry that
+credit per path, so at SS the second path reads 135.1 - 26.0 + 16.9 = 125.9 ps
+in the views (see the run record of signoff-16049a0).
 
 .. list-table::
    :header-rows: 1
