@@ -13,8 +13,20 @@ HANDOFF_RESETS := core_rst_n axi_rst_n
 HANDOFF_SUPPLIES := VDD VSS
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 
-# Every port and check of the views must come within this of flat timing of the same layout.
+# A view may read this much optimistic against flat timing of the same layout at any port and
+# check, or as much pessimistic without an explanation.
 HANDOFF_TOLERANCE_PS := 3
+
+# A view carries one arc a port with the worst path's common-path credit, so where a second path to
+# a port shares more clock path with the reference register, the view reads pessimistic. Up to this
+# much is accepted where the flat paths explain it.
+HANDOFF_PESSIMISM_PS := 10
+
+# The views are timed again in plain OpenSTA, which must give the same port slacks as the flow's
+# timer. Scan ports are constant in every mode, and OpenSTA gives them a slack of 0.
+STA_RUN = sta -no_splash -exit -threads $(THREADS)
+HANDOFF_PLAIN_TOLERANCE_PS := 0.5
+HANDOFF_CONSTANTS := scan_en scan_mode
 
 # A sign-off run of the same layout, whose port slacks consistency.txt also lists where it exists
 SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
@@ -77,16 +89,28 @@ handoff: $(GDS_STAMP) handoff-bad
 	            $(PNR_RUN) flow/handoff_liberty.tcl) && \
 	        cp $(HANDOFF_WORK)/$(DESIGN)_$${mode}_$${corner}.lib $(HANDOFF)/ || exit 1; \
 	    done; done && \
-	echo "handoff: consistency of the views" && \
+	echo "handoff: the views under a small top" && \
 	$(PYTHON) scripts/handoff_top.py $(HANDOFF)/$(DESIGN).lef --macro $(DESIGN) --top $(DESIGN)_top \
 	    --out $(HANDOFF_WORK)/$(DESIGN)_top.v > /dev/null && \
 	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
 	    $(call handoff_step,views_$${mode}_$${corner},MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
 	        HANDOFF_KIT=$(HANDOFF_KIT) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR_RUN) flow/handoff_views.tcl); \
 	done; done && \
+	echo "handoff: the views in plain OpenSTA" && mkdir -p $(HANDOFF_WORK)/plain && \
+	cp $(HANDOFF_WORK)/$(DESIGN)_top.v $(HANDOFF_WORK)/plain/ && \
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(call handoff_step,plain_$${mode}_$${corner},MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+	        HANDOFF_KIT=$(HANDOFF_KIT) HANDOFF_WORK=$(HANDOFF_WORK)/plain $(STA_RUN) flow/handoff_views.tcl); \
+	done; done && \
+	$(PYTHON) scripts/handoff_plain.py --flow $(HANDOFF_WORK) --plain $(HANDOFF_WORK)/plain --modes $(HANDOFF_MODES) \
+	    --corners $(VIEW_CORNERS) --tolerance $(HANDOFF_PLAIN_TOLERANCE_PS) --constants $(HANDOFF_CONSTANTS) \
+	    --out $(HANDOFF_WORK)/plain_timer.txt > $(HANDOFF_WORK)/plain_timer.log || \
+	    { cat $(HANDOFF_WORK)/plain_timer.log; exit 1; } && \
+	tail -1 $(HANDOFF_WORK)/plain_timer.txt && \
+	echo "handoff: consistency of the views" && \
 	$(PYTHON) scripts/handoff_compare.py --work $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) \
-	    --tolerance $(HANDOFF_TOLERANCE_PS) --clocks $(HANDOFF_CLOCKS) --resets $(HANDOFF_RESETS) \
-	    --label ", DEF $$(sha256sum $(FINAL_DEF) | cut -c1-12)" --out $(HANDOFF)/consistency.txt \
+	    --tolerance $(HANDOFF_TOLERANCE_PS) --pessimism $(HANDOFF_PESSIMISM_PS) \
+	    --clocks $(HANDOFF_CLOCKS) --resets $(HANDOFF_RESETS) --label ", DEF $$(sha256sum $(FINAL_DEF) | cut -c1-12)" --out $(HANDOFF)/consistency.txt \
 	    $$(test -d $(SIGNOFF_RUN)/timing && echo --signoff $(SIGNOFF_RUN)) \
 	    > $(HANDOFF_WORK)/consistency.log || { cat $(HANDOFF_WORK)/consistency.log; exit 1; } && \
 	tail -1 $(HANDOFF)/consistency.txt && \
@@ -101,6 +125,9 @@ handoff-sdc: $(FINAL_STAMP)
 
 # Each check of the hand-off fails on its bad input, and for the reason it was made with.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_COMPARE_CASE = $(PYTHON) scripts/handoff_compare.py --work tests/cases/handoff_$$case --modes func \
+    --corners slow --tolerance $(HANDOFF_TOLERANCE_PS) --pessimism $(HANDOFF_PESSIMISM_PS) --clocks core_clk \
+    --out $(HANDOFF_BAD)/consistency_$$case.txt
 handoff-bad: $(FINAL_STAMP)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/constraints
 	@if $(PYTHON) scripts/handoff_lef_check.py tests/cases/handoff_bad.lef --macro $(DESIGN) --def $(FINAL_DEF) \
@@ -121,14 +148,23 @@ handoff-bad: $(FINAL_STAMP)
 	    || ! grep -q "is not a clock anchor" $(HANDOFF_BAD)/sdc.log; then \
 	    cat $(HANDOFF_BAD)/sdc.log; echo "handoff-bad: an unresolved budget passed"; exit 1; fi
 	@echo "handoff-bad: the SDC generator failed as expected"
-	@if $(PYTHON) scripts/handoff_compare.py --work tests/cases/handoff_bad_slacks --modes func --corners slow \
-	    --tolerance $(HANDOFF_TOLERANCE_PS) --clocks core_clk --out $(HANDOFF_BAD)/consistency.txt \
-	    > $(HANDOFF_BAD)/consistency.log 2>&1; then \
-	    cat $(HANDOFF_BAD)/consistency.log; echo "handoff-bad: the bad slacks passed"; exit 1; fi
-	@for reason in "in_ready is missing" "setup of in_valid"; do \
-	    grep -q "$$reason" $(HANDOFF_BAD)/consistency.log || \
-	    { cat $(HANDOFF_BAD)/consistency.log; echo "handoff-bad: no '$$reason' failure"; exit 1; }; done
-	@echo "handoff-bad: the consistency check failed as expected"
+	@for case in bad_slacks optimistic pessimistic; do \
+	    if $(HANDOFF_COMPARE_CASE) > $(HANDOFF_BAD)/consistency_$$case.log 2>&1; then \
+	        cat $(HANDOFF_BAD)/consistency_$$case.log; echo "handoff-bad: the $$case slacks passed"; exit 1; fi; done
+	@for reason in "bad_slacks:in_ready is missing" "bad_slacks:setup of in_valid is.*at an input" \
+	    "optimistic:hold of out_valid is.*optimistic beyond 3 ps" \
+	    "pessimistic:hold of out_valid is.*pessimistic beyond 10 ps" \
+	    "pessimistic:hold of out_desc.5. is.*no second path's credit explains it"; do \
+	    grep -q "  func slow: $${reason#*:}" $(HANDOFF_BAD)/consistency_$${reason%%:*}.log || \
+	    { cat $(HANDOFF_BAD)/consistency_$${reason%%:*}.log; echo "handoff-bad: no '$$reason' failure"; exit 1; }; done
+	@case=explained; $(HANDOFF_COMPARE_CASE) > $(HANDOFF_BAD)/consistency_$$case.log 2>&1 || \
+	    { cat $(HANDOFF_BAD)/consistency_$$case.log; echo "handoff-bad: a pessimism that a second path explains failed"; exit 1; }
+	@echo "handoff-bad: the consistency check failed as expected, and passed the explained pessimism"
+	@if $(PYTHON) scripts/handoff_plain.py --flow tests/cases/handoff_explained --plain tests/cases/handoff_optimistic \
+	    --modes func --corners slow --tolerance $(HANDOFF_PLAIN_TOLERANCE_PS) --out $(HANDOFF_BAD)/plain_timer.txt \
+	    > $(HANDOFF_BAD)/plain_timer.log 2>&1 || ! grep -q "hold of out_valid is 125.9 ps" $(HANDOFF_BAD)/plain_timer.log; then \
+	    cat $(HANDOFF_BAD)/plain_timer.log; echo "handoff-bad: differing views passed the plain timer's check"; exit 1; fi
+	@echo "handoff-bad: the plain timer's check failed as expected"
 	@cp $(BUILD)/final/$(DESIGN).lef $(HANDOFF_BAD)/views/$(DESIGN).lef
 	@head -c 200000 $(BUILD)/final/$(DESIGN)_slow.lib > $(HANDOFF_BAD)/views/$(DESIGN)_slow.lib
 	@touch $(HANDOFF_BAD)/views/constraints/func_slow.sdc

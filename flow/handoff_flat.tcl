@@ -76,5 +76,24 @@ foreach {direction ports} [list input [all_inputs] output [all_outputs]] {
 }
 close $out
 
+# Paths behind each output check
+
+# A view carries one arc a port, with the worst path's credit, so where a second path to the port
+# shares more clock path with the reference register the view reads pessimistic. The consistency
+# check explains such a difference from these paths, one a startpoint.
+set out [open $work/paths_${mode}_$corner.tsv w]
+puts $out "port\tcheck\tslack_ps\tcredit_ps\tstartpoint"
+foreach port [all_outputs] {
+    foreach side {max min} check {setup hold} {
+        set paths [sta::find_timing_paths -to $port -path_delay $side -group_path_count 8 \
+            -endpoint_path_count 8 -unique_paths_to_endpoint]
+        foreach path $paths {
+            puts $out [join [list [get_full_name $port] $check [format %.3f [expr {1e12 * [$path slack]}]] \
+                [format %.3f [expr {1e12 * abs([$path check_crpr])}]] [get_full_name [$path startpoint]]] \t]
+        }
+    }
+}
+close $out
+
 puts [format "flat %s %s: setup %.1f ps, hold %.1f ps" $mode $corner \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]

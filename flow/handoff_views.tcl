@@ -11,8 +11,11 @@ source $::env(HANDOFF_KIT)/kit.tcl
 
 # Views
 
-read_lef $kit(tech_lef)
-read_lef $handoff/$design.lef
+# The plain timer reads no LEF and links from Liberty alone.
+if {[llength [info commands read_lef]]} {
+    read_lef $kit(tech_lef)
+    read_lef $handoff/$design.lef
+}
 foreach lib $kit(libs_$corner) { read_liberty $lib }
 read_liberty $handoff/[expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}].lib
 read_verilog $work/${design}_top.v
@@ -23,7 +26,8 @@ set block [get_cells u_block]
 if {[get_property [get_property $block liberty_cell] name] ne $design} {
     error "u_block is not linked to the timing view of $design"
 }
-set arcs [llength [get_timing_edges -of_objects $block]]
+# Plain OpenSTA returns the edges as one nested list.
+set arcs [llength [concat {*}[get_timing_edges -of_objects $block]]]
 if {$arcs == 0} { error "the timing view of $design has no arc" }
 
 read_sdc $handoff/constraints/${mode}_$corner.sdc

@@ -34,6 +34,38 @@ def read(path):
     return rows
 
 
+def read_paths(path):
+    """{(port, check): [(slack, credit, startpoint)]}, worst first, of the flat timing."""
+    if not path.is_file():
+        fail(f"missing {path}")
+    paths = {}
+    with open(path, newline="") as file:
+        for row in csv.DictReader(file, delimiter="\t"):
+            try:
+                entry = (float(row["slack_ps"]), float(row["credit_ps"]), row["startpoint"])
+            except (KeyError, TypeError, ValueError):
+                fail(f"{path}: unreadable row {row}")
+            paths.setdefault((row["port"], row["check"]), []).append(entry)
+    for entries in paths.values():
+        entries.sort()
+    return paths
+
+
+def explain(paths, flat_slack, view_slack, tolerance):
+    """The view slack that the paths predict, and whether a second path's credit explains the view.
+
+    The view takes the latest (setup) or earliest (hold) arrival at the port without its common-path
+    credit, and the budget adds the worst path's credit, so it reads min(slack - credit) + worst credit.
+    """
+    if not paths or abs(paths[0][0] - flat_slack) > 0.01:
+        return None, False
+    worst_credit = paths[0][1]
+    predicted = min(slack - credit for slack, credit, _ in paths) + worst_credit
+    # Below the flat slack only where a path other than the worst one gives the minimum
+    by_second = predicted < flat_slack - 0.001
+    return predicted, by_second and abs(view_slack - predicted) <= tolerance
+
+
 def group_of(port, direction):
     for pattern, name in GROUPS:
         if fnmatch.fnmatchcase(port, pattern):
@@ -45,9 +77,11 @@ def slack(text):
     return None if text == "INF" else float(text)
 
 
-def compare(mode, corner, flat, views, clocks, resets, tolerance):
-    """Rows of the table, the failures and the number of port checks compared."""
+def compare(mode, corner, flat, views, paths, clocks, resets, tolerance, pessimism):
+    """Rows of the table, the failures, the port checks beyond the tolerance with their paths, and the
+    number of port checks compared."""
     failures = []
+    beyond = []
     groups = {}
     compared = 0
     for port in sorted(set(flat) | set(views)):
@@ -82,9 +116,27 @@ def compare(mode, corner, flat, views, clocks, resets, tolerance):
             difference = view_slack - flat_slack
             if entry["worst"] is None or abs(difference) > abs(entry["worst"][0]):
                 entry["worst"] = (difference, port)
-            if abs(difference) > tolerance:
-                failures.append(f"{mode} {corner}: {check} of {port} is {view_slack:.1f} ps in the views and "
-                                f"{flat_slack:.1f} ps flat ({difference:+.1f} ps)")
+            if abs(difference) <= tolerance:
+                continue
+            port_paths = paths.get((port, check), [])
+            figures = f"{view_slack:.1f} ps in the views and {flat_slack:.1f} ps flat ({difference:+.1f} ps)"
+            if difference > tolerance:
+                verdict = f"optimistic beyond {tolerance:g} ps"
+            elif -difference > pessimism:
+                verdict = f"pessimistic beyond {pessimism:g} ps"
+            elif direction == "input":
+                verdict = "pessimistic at an input, where no common-path credit applies"
+            else:
+                predicted, explained = explain(port_paths, flat_slack, view_slack, tolerance)
+                if explained:
+                    verdict = f"pessimistic, explained by a second path's credit (paths predict {predicted:.1f} ps)"
+                elif predicted is None:
+                    verdict = "pessimistic, and the flat paths of the port are missing"
+                else:
+                    verdict = f"pessimistic, and no second path's credit explains it (paths predict {predicted:.1f} ps)"
+            beyond.append((f"{mode} {corner}: {check} of {port} is {figures}: {verdict}", port_paths))
+            if not verdict.startswith("pessimistic, explained"):
+                failures.append(f"{mode} {corner}: {check} of {port} is {figures}: {verdict}")
     rows = []
     untimed = set()
     order = [name for _, name in GROUPS]
@@ -96,7 +148,7 @@ def compare(mode, corner, flat, views, clocks, resets, tolerance):
         difference, port = entry["worst"]
         rows.append([mode, corner, group, check, f"{entry['view']:.1f}", f"{entry['flat']:.1f}",
                      f"{entry['view'] - entry['flat']:+.1f}", f"{difference:+.1f}", port])
-    return rows, failures, compared, untimed
+    return rows, failures, beyond, compared, untimed
 
 
 def signoff_slacks(path, ports):
@@ -155,7 +207,10 @@ def main():
                         help="folder with flat_MODE_CORNER.tsv and views_MODE_CORNER.tsv")
     parser.add_argument("--modes", required=True, nargs="+")
     parser.add_argument("--corners", required=True, nargs="+")
-    parser.add_argument("--tolerance", required=True, type=float, help="ps, on each port and check")
+    parser.add_argument("--tolerance", required=True, type=float,
+                        help="ps a view may read optimistic, or pessimistic without an explanation")
+    parser.add_argument("--pessimism", required=True, type=float,
+                        help="ps a view may read pessimistic where a second path's credit explains it")
     parser.add_argument("--clocks", nargs="*", default=[])
     parser.add_argument("--resets", nargs="*", default=[])
     parser.add_argument("--label", default="", help="the run that made the figures")
@@ -163,7 +218,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
-    rows, failures, compared, untimed = [], [], 0, {}
+    rows, failures, beyond, compared, untimed = [], [], [], 0, {}
     signoff_rows, signoff_missing = [], []
     for mode in args.modes:
         for corner in args.corners:
@@ -176,8 +231,11 @@ def main():
                 else:
                     signoff_missing.append(f"{mode} {corner}")
             views = read(args.work / f"views_{mode}_{corner}.tsv")
-            corner_rows, corner_failures, corner_compared, corner_untimed = compare(
-                mode, corner, flat, views, set(args.clocks), set(args.resets), args.tolerance)
+            paths = read_paths(args.work / f"paths_{mode}_{corner}.tsv")
+            corner_rows, corner_failures, corner_beyond, corner_compared, corner_untimed = compare(
+                mode, corner, flat, views, paths, set(args.clocks), set(args.resets), args.tolerance,
+                args.pessimism)
+            beyond += corner_beyond
             if not corner_compared:
                 corner_failures.append(f"{mode} {corner}: no port slack was compared")
             rows += corner_rows
@@ -188,10 +246,20 @@ def main():
 
     header = ["mode", "corner", "ports", "check", "view_ps", "flat_ps", "diff_ps", "worst_port_diff_ps", "at"]
     lines = [f"Port slacks of the timing views against flat timing of the final layout{args.label}",
-             f"Tolerance: {args.tolerance:g} ps on every port and check. view_ps and flat_ps are the worst slack of "
-             "the group, diff_ps their difference, and worst_port_diff_ps the largest difference of one port.", ""]
+             f"A view may read at most {args.tolerance:g} ps optimistic at any port and check. It may read up to "
+             f"{args.pessimism:g} ps pessimistic where a second path to the port shares more clock path with the "
+             f"reference register than the worst path does (its common-path credit), and otherwise at most "
+             f"{args.tolerance:g} ps. view_ps and flat_ps are the worst slack of the group, diff_ps their "
+             "difference, and worst_port_diff_ps the largest difference of one port.", ""]
     lines += table(rows, header)
     lines.append("")
+    if beyond:
+        lines.append(f"Port checks beyond {args.tolerance:g} ps, with the flat paths to the port (slack, credit, "
+                     "startpoint; a view reads min(slack - credit) plus the worst path's credit):")
+        for text, port_paths in beyond:
+            lines.append(f"  {text}")
+            lines += [f"      {slack:9.3f}  {credit:7.3f}  {start}" for slack, credit, start in port_paths[:4]]
+        lines.append("")
     for mode, groups in sorted(untimed.items()):
         lines.append(f"In {mode} mode no check reaches the {' or the '.join(sorted(groups))} (constant there).")
     if untimed:
@@ -215,8 +283,9 @@ def main():
     lines += [f"  {failure}" for failure in failures[:50]]
     if len(failures) > 50:
         lines.append(f"  and {len(failures) - 50} more")
+    explained = sum(1 for text, _ in beyond if "explained by" in text)
     lines.append(f"{verdict} consistency: {compared} port checks in {', '.join(args.modes)} at {', '.join(args.corners)}, "
-                 f"{len(failures)} beyond {args.tolerance:g} ps or unmatched")
+                 f"{explained} pessimistic beyond {args.tolerance:g} ps and explained, {len(failures)} failed or unmatched")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
