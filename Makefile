@@ -42,7 +42,7 @@ endef
 
 .PHONY: ci-function ci-flow ci-early ci-checks ci-layout ci-judge ci-equiv
 .PHONY: all kit synth floorplan pdn scan place cts global-route route eco final gds capture handoff signoff \
-    image floorplan-image drop-map drop-map-idle capture-signoff ir-trial power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
+    image floorplan-image drop-map drop-map-idle capture-signoff review-timing review-timing-bad ir-trial power-sources check-sources check-sources-bad check check-bad check-gds check-gds-bad check-straps check-straps-bad check-vt check-vt-bad \
     layout-checks-bad ci clean FORCE
 FORCE:
 
@@ -171,6 +171,36 @@ capture-signoff: $(FINAL_STAMP)
 	    tail -n 1 $(CAPTURE_SIGNOFF_DIR)/slow.log $(CAPTURE_SIGNOFF_DIR)/fast.log; \
 	    test $$slow -eq 0 -a $$fast -eq 0
 
+# Timing at the residual macros and their clock gates on sign-off's parasitics: input hold and setup,
+# read data setup and the gates' enables in func at SS and FF, and the same inputs and the write
+# gate's enable in capture. A figure that finds no path or reads negative fails.
+REVIEW_DIR = $(BUILD)/checks/review
+REVIEW_CASES := func:slow:SS func:fast:FF capture:slow:SS capture:fast:FF
+review-timing: $(FINAL_STAMP)
+	@test -f $(SIGNOFF_SPEF_DIR)/SS.spef && test -f $(SIGNOFF_SPEF_DIR)/FF.spef || \
+	    { echo "review-timing: no sign-off parasitics in $(SIGNOFF_SPEF_DIR)"; exit 1; }
+	@rm -rf $(REVIEW_DIR) && mkdir -p $(REVIEW_DIR)
+	@for case in $(REVIEW_CASES); do \
+	    mode=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; spef=$${rest#*:}; \
+	    MODE=$$mode CORNER=$$corner REVIEW_SPEF=$(SIGNOFF_SPEF_DIR)/$$spef.spef \
+	        REVIEW_OUT=$(REVIEW_DIR)/$${mode}_$$corner.tsv $(PNR_RUN) flow/review_timing.tcl \
+	        > $(REVIEW_DIR)/$${mode}_$$corner.log 2>&1 || \
+	        { grep "FAIL\|Error" $(REVIEW_DIR)/$${mode}_$$corner.log; echo "review-timing: $$mode $$corner failed"; exit 1; }; \
+	    tail -n +2 $(REVIEW_DIR)/$${mode}_$$corner.tsv >> $(REVIEW_DIR)/review.tsv; done
+	@column -t -s "$$(printf '\t')" $(REVIEW_DIR)/review.tsv
+	@echo "PASS review-timing: $$(wc -l < $(REVIEW_DIR)/review.tsv) figures in $(REVIEW_DIR)/review.tsv"
+
+# With a setup uncertainty of most of the period, the figures must read negative and fail.
+review-timing-bad: $(FINAL_STAMP)
+	@mkdir -p $(BUILD)/checks
+	@if MODE=func CORNER=slow REVIEW_SPEF=$(BUILD)/final/$(DESIGN)_slow.spef REVIEW_SDC=tests/cases/review_bad.sdc \
+	    REVIEW_OUT=$(BUILD)/checks/review_bad.tsv $(PNR_RUN) flow/review_timing.tcl \
+	    > $(BUILD)/checks/review_bad.log 2>&1; then \
+	    tail -20 $(BUILD)/checks/review_bad.log; echo "review-timing-bad: the bad constraints passed"; exit 1; fi
+	@grep -q "FAIL review: write gate enable setup at func slow is negative" $(BUILD)/checks/review_bad.log || \
+	    { tail -20 $(BUILD)/checks/review_bad.log; echo "review-timing-bad: not failed on the enable's slack"; exit 1; }
+	@echo "review-timing-bad: failed as expected"
+
 # Hand-off views for the level above
 
 include flow/handoff.mk
@@ -178,7 +208,7 @@ include flow/handoff.mk
 # Sign-off reads the final DEF and GDS named in its configuration. The project's own checks run
 # after it whatever its verdict, and either one failing fails the target. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, which must then be committed.
-OWN_CHECKS := capture capture-signoff check check-gds check-straps check-vt check-sources checks
+OWN_CHECKS := capture capture-signoff review-timing review-timing-bad check check-gds check-straps check-vt check-sources checks
 SIGNOFF_FLAGS ?=
 signoff: $(GDS_STAMP)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); verdict=$$?; \
@@ -355,7 +385,7 @@ ci-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/ci-early
 
 ci-checks: check check-bad check-gds check-straps check-vt layout-checks-bad check-sources check-sources-bad \
-    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad handoff-bad
+    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad handoff-bad review-timing-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts \
