@@ -485,6 +485,42 @@ write to a read-only register completes with OKAY and changes nothing.
 Counters are 32 bits, wrap, count at ``core_clk`` and clear on a core reset. A
 descriptor counts when ``out_valid`` and ``out_ready`` are both high.
 
+Revision 2: saturating counters that clear on read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table above is revision 1, the design of release 1.1. Revision 2 is ECO 1
+on that layout and changes the counters and ``ID`` only. At two lanes the block
+accepts up to half a header a cycle, 725 million a second, so ``CNT_ACCEPTED``
+of revision 1 wraps every 5.9 s, and software that polls less often cannot tell
+how many times it wrapped. In revision 2 every counter (``CNT_ACCEPTED``,
+``CNT_FORWARDED``, ``CNT_DROPPED``, ``CNT_REASON[1..8]``) stops at 0xFFFFFFFF,
+and a read returns the count since the previous read.
+
+``ID`` reads 0x57460002. Its low 16 bits are the revision, so software can tell
+the two apart.
+
+The core captures a read's value for the response in one ``core_clk`` cycle,
+the cycle before it acknowledges the read. A read of a counter clears the
+counter in that cycle. An event in the same cycle counts into the cleared
+counter, so every event is returned by exactly one read or is still in the
+counter. With ``event`` the counter's event of that cycle and ``clear`` the
+capture cycle of a read of that counter, the next value is
+``clear ? event : (event && count != 32'hFFFFFFFF ? count + 1 : count)``. A
+counter at 0xFFFFFFFF with an event and a read in one cycle returns 0xFFFFFFFF
+and restarts at 1.
+
+For example, with ``CNT_ACCEPTED`` at 0 and 1,000 headers accepted before a
+first read, that read returns 1,000. If 3 more headers are accepted and one of
+them in the first read's capture cycle, a second read returns 3, the one in the
+capture cycle included. Two reads with nothing accepted between them return 0
+the second time.
+
+Every other register, the reset values and the reset rules are those of
+revision 1. A counter read is passed on to the core like a write (see `A
+transfer across a reset`_), and the edge at which it is passed on decides its
+effect: a read passed on at or before the entry edge of an AXI reset clears the
+counter all the same, and its value is lost with the response.
+
 Policy write and commit
 -----------------------
 
@@ -584,8 +620,10 @@ written, and a ``POLICY_COMMIT`` commits the whole staged policy to the row that
 ``POLICY_INDEX`` names. That commit is in progress until its bank write, like any
 other: it waits for the post-reset clear if one is running, ``commit_busy`` is
 set, and writes to ``STAGE`` and ``POLICY_INDEX`` wait for it. A write passed on
-after the entry edge has no effect, so a policy is written whole or not at all. A
-read has no effect either way.
+after the entry edge has no effect, so a policy is written whole or not at all. In
+revision 1 a read has no effect either way. In revision 2 a counter read passed
+on at or before the entry edge clears the counter, and one passed on after it
+has no effect.
 
 When both pins fall in the same cycle, the notice edge is the entry edge. A
 response offered before it completes there as offered; any other request gets
@@ -612,7 +650,8 @@ low is the handshake edge), the rules give:
    * - ``axi_rst_n`` alone
      - no response for ``k`` up to 6, OKAY from 7; the new policy is in the row
        from ``k`` = -1, the old one stays at ``k`` = -2
-     - no response for ``k`` up to 4, OKAY with the count from 5
+     - no response for ``k`` up to 4, OKAY with the count from 5; in revision
+       2 the counter is cleared from ``k`` = -1 and keeps its count at ``k`` = -2
    * - both
      - no response for ``k`` up to 6, OKAY from 7; the row is empty after the clear
      - no response for ``k`` up to 4, OKAY with the count from 5

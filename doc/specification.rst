@@ -276,6 +276,17 @@ Policy writes go over a 32-bit bus from ``control_regs`` into both staging
 registers, one beside each macro block. A commit writes the five macros of the
 target bank from its block's staging register in one cycle.
 
+The counters sit behind the coarse gate ``u_count_clock_gate``, whose enable is
+any registered event, and synthesis gives each counter's register a gate of its
+own on that counter's enable. In revision 2 (ECO 1, see the interface, Control
+registers) a read clears a counter in the cycle in which ``control_regs``
+captures its value (``read_pending``), decoded from ``read_address_q``, so the
+clear needs no new register. Both gates in front of a counter must open for
+that clear, or a read in a cycle with no event clears nothing and the next read
+returns the same events again. The ECO therefore gives the existing gates new
+enable logic, keeps their test enables on ``scan_en`` and adds no register and
+no gate, so the scan chains and the clock tree keep their cells.
+
 Clocks, resets and modes
 ------------------------
 
