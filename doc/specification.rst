@@ -277,11 +277,11 @@ registers, one beside each macro block. A commit writes the five macros of the
 target bank from its block's staging register in one cycle.
 
 The counters sit behind the coarse gate ``u_count_clock_gate``, whose enable is
-any registered event, and synthesis gives each counter's register a gate of its
-own on that counter's enable. In revision 2 (ECO 1, see the interface, Control
+any registered event, and synthesis may give a counter's register a further gate
+on that counter's enable or hold it with a multiplexer on the D inputs. In revision 2 (ECO 1, see the interface, Control
 registers) a read clears a counter in the cycle in which ``control_regs``
 captures its value (``read_pending``), decoded from ``read_address_q``, so the
-clear needs no new register. Both gates in front of a counter must open for
+clear needs no new register. Every gate in front of a counter must open for
 that clear, or a read in a cycle with no event clears nothing and the next read
 returns the same events again. The ECO therefore gives the existing gates new
 enable logic, keeps their test enables on ``scan_en`` and adds no register and

@@ -48,3 +48,5 @@ m5grid-ir,2026-12-24,e7f9498,2,sign-off power and ir,,,,,,61139,86359,64097,stat
 signoff-16049a0,2026-12-24,16049a0,2,sign-off,39.8,0,1.8,0,0,61139,86359,64097,make signoff with --record from a clean checkout: SIGNOFF PASS (28 checks; lock passed); static drop 2.72% VDD and 2.78% VSS; every own check passed
 handoff-d534b80,2026-12-24,d534b80,2,hand-off views,,,,,,61139,86359,64097,make handoff on the layout of signoff-16049a0: views built; consistency failed on out_valid hold (views 5.9 ps earlier than flat at SS func; 3 of 27960 checks beyond 3 ps)
 idle-16049a0,2026-12-24,d534b80,2,sign-off power and ir,,,,,,61139,86359,64097,make drop-map-idle on the layout of signoff-16049a0: 65.3 mW at the bench's idle window with full-rate macro figures; drop 1.30% and 1.25%; 93.3 mA a net
+release-5363d5b,2026-12-24,5363d5b,2,sign-off,39.8,0,1.8,0,0,61139,86359,64097,make signoff with --release from a clean checkout beside the locked limits: SIGNOFF PASS (29 checks; lock and record passed); every figure equal to signoff-16049a0; every own check passed; 6189 s
+handoff-5363d5b,2026-12-24,5363d5b,2,hand-off views,,,,,,61139,86359,64097,make handoff on the build of release-5363d5b: 28 files in 224 s; consistency passed (27960 checks; 3 out_valid hold checks 5.3 to 5.9 ps pessimistic and explained); plain OpenSTA equal within 0.001 ps
