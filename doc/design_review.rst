@@ -279,12 +279,14 @@ check) and in the four-state simulator.
    * - CR-1
      - the clock-tree stage names the buffers by pin and lifts both residual
        gates: core_clk 338.7 to 397.2 ps at SS, the slices' clocks at 368.8
-       and 372.6 ps against a mean of 359.5; on the layout of 09e85b1
-       residual macro inputs +91.6 ps hold at SS and +19.4 ps at FF, read data
-       into ``residual_q`` +298.9 ps setup at SS (timer on sign-off's
-       parasitics); on the current layout sign-off hold func +23.9, +13.9 and
-       +8.6 ps, shift +18.4, +8.7 and +1.8 ps at SS, TT and FF
-     - rel-ae1acaa-gr, signoff-09e85b1, signoff-16049a0
+       and 372.6 ps against a mean of 359.5 (flow, rel-ae1acaa-gr); on the
+       released layout the slices' clocks arrive at 288.0 to 289.2 ps against
+       registers at 288.1 to 398.0 ps (mean 325.8) at SS, residual macro
+       inputs have +63.3 ps hold at SS and +19.4 ps at FF, read data into
+       ``residual_q`` +276.0 ps setup at SS (``make review-timing``, timer on
+       sign-off's parasitics), and sign-off hold is func +23.9, +13.9 and +8.6
+       ps, shift +18.4, +8.7 and +1.8 ps at SS, TT and FF
+     - rel-ae1acaa-gr, release-5363d5b
    * - CR-2
      - sign-off's own figure is met: 2.72% on VDD and 2.78% on VSS (was 3.47%
        and 3.55% in signoff-09e85b1), SIGNOFF PASS
@@ -297,11 +299,14 @@ check) and in the four-state simulator.
        (the model of ir3-j read 2.72% and 2.76%)
      - ir-trial-signoff, signoff-09e85b1, ir3c-flow, ir3-j, signoff-16049a0
    * - CR-4
-     - write gate ``ENA`` +100.4 ps at SS from ``u_intake.slot_busy_q``, read
-       gate +141.2 ps (timer on sign-off's parasitics)
-     - signoff-09e85b1
+     - write gate ``ENA`` +104.7 ps at SS from
+       ``u_policy_fetch.queue_count_q[1]``, read gate +200.8 ps (``make
+       review-timing``, timer on sign-off's parasitics); on the layout of
+       09e85b1 they read +100.4 and +141.2 ps
+     - release-5363d5b
    * - CR-5
      - in capture mode the slices' inputs are timed against ``wclk`` under
-       scan_clk (setup +4,406 ps, hold +91.6 ps at SS) and the write gate's
-       ``ENA`` is an endpoint (+4,411 ps)
-     - signoff-09e85b1 capture on sign-off's parasitics
+       scan_clk (setup +4,471.8 and +4,653.2 ps, hold +63.3 and +19.4 ps at SS
+       and FF) and the write gate's ``ENA`` is an endpoint (+4,415.0 ps at
+       SS) (``make review-timing`` on sign-off's parasitics)
+     - release-5363d5b
