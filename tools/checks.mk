@@ -166,3 +166,51 @@ check-count:
 check-count-bad:
 	@$(PYTHON) checks/count.py --summary $(CHECKS_SUMMARY) --design $(SOURCE_DIR)/design.json \
 	    --name $@ --expect-fail "macros (expected 28)" tests/cases/bad_count.def
+
+# Counter saturation and clear on read
+
+.PHONY: check-saturation check-saturation-bad check-saturation-netlist
+
+SATURATION_DIR = $(CHECKS_DIR)/saturation
+CONTROL_REGS ?= $(SOURCE_DIR)/rtl/control_regs.sv
+SATURATION_BAD_REGS ?= $(SOURCE_DIR)/rtl/control_regs.sv
+SATURATION_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+SATURATION_MODELS = $(MACRO_MODELS) $(wildcard $(SOURCE_DIR)/sim/*_ASAP7_75t_R.v)
+SATURATION_RTL = $(filter-out %/control_regs.sv,$(RTL_FILES))
+
+# $(1): folder of the check
+kit_cell_models = mkdir -p $(1)/cells && \
+    cp $(addprefix $(CELL_MODEL_DIR)/,$(CELL_MODEL_FILES)) $(1)/cells/ && \
+    for vt in L SL; do \
+        for file in $(CELL_MODEL_FILES); do \
+            sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(1)/cells/$$file > $(1)/cells/$${vt}_$$file; \
+        done; \
+    done
+
+# $(1): sources, $(2): folder, $(3): further options
+define saturation_run
+	@mkdir -p $(2)
+	@rm -f $(2)/saturation.log $(2)/saturation.log.rc
+	@$(CHECK_SIM) $(1) checks/saturation_tb.sv --top saturation_tb $(3) > $(2)/saturation.log 2>&1; \
+	    echo $$? > $(2)/saturation.log.rc
+endef
+
+check-saturation:
+	$(call saturation_run,$(SATURATION_RTL) $(CONTROL_REGS) $(SATURATION_MODELS),$(SATURATION_DIR))
+	@$(PYTHON) checks/saturation.py --summary $(CHECKS_SUMMARY) $(SATURATION_DIR)/saturation.log
+
+# Revision 1 wraps at 0xFFFFFFFF and keeps its count over a read.
+check-saturation-bad:
+	$(call saturation_run,$(SATURATION_RTL) $(SATURATION_BAD_REGS) $(SATURATION_MODELS),$(SATURATION_DIR)/bad)
+	@$(PYTHON) checks/saturation.py --summary $(CHECKS_SUMMARY) --name $@ --expect-fail "wrapped" \
+	    $(SATURATION_DIR)/bad/saturation.log
+
+check-saturation-netlist:
+	@test -s $(SATURATION_NETLIST) || { $(CHECK_FAIL) $@ "no netlist $(SATURATION_NETLIST)"; exit 1; }
+	@$(call kit_cell_models,$(SATURATION_DIR)/netlist) || { $(CHECK_FAIL) $@ "no cell models"; exit 1; }
+	@rm -f $(SATURATION_DIR)/netlist/saturation_map.svh
+	@$(PYTHON) checks/saturation_map.py $(SATURATION_NETLIST) > $(SATURATION_DIR)/netlist/saturation_map.svh || \
+	    { $(CHECK_FAIL) $@ "no deposit map from $(SATURATION_NETLIST)"; exit 1; }
+	$(call saturation_run,$(GATE_SIM) $(filter-out %/$(DESIGN).v,$(call netlist_files,$(SATURATION_DIR)/netlist)) \
+	    $(SATURATION_NETLIST),$(SATURATION_DIR)/netlist,+incdir+$(SATURATION_DIR)/netlist -DGATE_NETLIST)
+	@$(PYTHON) checks/saturation.py --summary $(CHECKS_SUMMARY) --name $@ $(SATURATION_DIR)/netlist/saturation.log
