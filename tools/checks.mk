@@ -44,13 +44,16 @@ CELL_MODEL_FILES = $(addprefix asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201
     OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 
 # $(1): folder of the check
-placed_netlist = mkdir -p $(1)/cells && \
+kit_cell_models = mkdir -p $(1)/cells && \
     cp $(addprefix $(CELL_MODEL_DIR)/,$(CELL_MODEL_FILES)) $(1)/cells/ && \
     for vt in L SL; do \
         for file in $(CELL_MODEL_FILES); do \
             sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(1)/cells/$$file > $(1)/cells/$${vt}_$$file; \
         done; \
-    done && \
+    done
+
+# $(1): folder of the check
+placed_netlist = $(call kit_cell_models,$(1)) && \
     KIT_DIR=$(KIT_DIR) LAYOUT_ODB=$(LAYOUT_DIR)/$(DESIGN).odb NETLIST=$(1)/$(DESIGN).v \
         $(CHECK_PNR) checks/write_netlist.tcl > $(1)/netlist.log 2>&1
 netlist_files = $(addprefix $(1)/cells/,$(CELL_MODEL_FILES) $(addprefix L_,$(CELL_MODEL_FILES)) \
@@ -177,15 +180,6 @@ SATURATION_BAD_REGS ?= $(SOURCE_DIR)/rtl/control_regs.sv
 SATURATION_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 SATURATION_MODELS = $(MACRO_MODELS) $(wildcard $(SOURCE_DIR)/sim/*_ASAP7_75t_R.v)
 SATURATION_RTL = $(filter-out %/control_regs.sv,$(RTL_FILES))
-
-# $(1): folder of the check
-kit_cell_models = mkdir -p $(1)/cells && \
-    cp $(addprefix $(CELL_MODEL_DIR)/,$(CELL_MODEL_FILES)) $(1)/cells/ && \
-    for vt in L SL; do \
-        for file in $(CELL_MODEL_FILES); do \
-            sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(1)/cells/$$file > $(1)/cells/$${vt}_$$file; \
-        done; \
-    done
 
 # $(1): sources, $(2): folder, $(3): further options
 define saturation_run
