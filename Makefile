@@ -287,6 +287,22 @@ drop-map-idle: $(GDS_STAMP)
 	    --limits signoff/$(DESIGN).limits.toml --png $(BUILD)/ir_drop_idle.png \
 	    --report $(BUILD)/feed_currents_idle.txt
 
+# ECO 1: the revised counters as a patch on a copy of the sources, so that rtl/ and tb/ stay as
+# released. The saturation check runs on the copy, and must see the released counters wrap.
+
+ECO_SOURCE_DIR := $(BUILD)/eco1/source
+ECO_PATCH := eco/counters.patch
+.PHONY: eco-sources eco-saturation
+eco-sources:
+	@rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
+	@cp -r rtl tb model sim design.json $(ECO_SOURCE_DIR)/
+	@patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	@echo "eco-sources: $(ECO_PATCH) applied to $(ECO_SOURCE_DIR)"
+
+eco-saturation: eco-sources
+	$(MAKE) --no-print-directory check-saturation CONTROL_REGS=$(ECO_SOURCE_DIR)/rtl/control_regs.sv
+	$(MAKE) --no-print-directory check-saturation-bad
+
 # Checks
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_layout.py --kit $(KIT_DIR)/kit.json
