@@ -297,6 +297,7 @@ eco-sources:
 	@rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
 	@cp -r rtl tb model sim design.json $(ECO_SOURCE_DIR)/
 	@patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	@sed -i 's#"\(rtl\|tb\|model\|sim\)/#"$(ECO_SOURCE_DIR)/\1/#' $(ECO_SOURCE_DIR)/design.json
 	@echo "eco-sources: $(ECO_PATCH) applied to $(ECO_SOURCE_DIR)"
 
 eco-saturation: eco-sources

@@ -1,0 +1,2 @@
+[frozen]
+except = ["dummy_cell"]
