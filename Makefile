@@ -149,6 +149,11 @@ $(GDS_STAMP): $(FINAL_STAMP) FORCE
 	        --allow-empty 'fake.*' --out $(GDS) && \
 	    $(PYTHON) scripts/gds_layers.py $(GDS) --kit $(KIT_DIR)/kit.json)
 
+# The final layout that the checks below judge: release 1.1's here, ECO 1's from flow/eco1.mk
+LAYOUT_DIR := $(BUILD)/final
+CHECKED_STAMP := $(FINAL_STAMP)
+CHECKED_GDS_STAMP := $(GDS_STAMP)
+
 # Scan capture: scan_clk on both trees with scan_en low, timed at the slow and the fast corner.
 CAPTURE_STAMP := $(BUILD)/final/capture_stamp
 capture: $(CAPTURE_STAMP)
@@ -160,7 +165,7 @@ $(CAPTURE_STAMP): $(FINAL_STAMP) FORCE
 # The same on the parasitics that a sign-off run extracted, once it has them
 SIGNOFF_SPEF_DIR = $(BUILD)/signoff/$(DESIGN)/parasitics
 CAPTURE_SIGNOFF_DIR = $(BUILD)/checks/capture_signoff
-capture-signoff: $(FINAL_STAMP)
+capture-signoff: $(CHECKED_STAMP)
 	@test -f $(SIGNOFF_SPEF_DIR)/SS.spef && test -f $(SIGNOFF_SPEF_DIR)/FF.spef || \
 	    { echo "capture-signoff: no sign-off parasitics in $(SIGNOFF_SPEF_DIR)"; exit 1; }
 	@mkdir -p $(CAPTURE_SIGNOFF_DIR)
@@ -176,7 +181,7 @@ capture-signoff: $(FINAL_STAMP)
 # gate's enable in capture. A figure that finds no path or reads negative fails.
 REVIEW_DIR = $(BUILD)/checks/review
 REVIEW_CASES := func:slow:SS func:fast:FF capture:slow:SS capture:fast:FF
-review-timing: $(FINAL_STAMP)
+review-timing: $(CHECKED_STAMP)
 	@test -f $(SIGNOFF_SPEF_DIR)/SS.spef && test -f $(SIGNOFF_SPEF_DIR)/FF.spef || \
 	    { echo "review-timing: no sign-off parasitics in $(SIGNOFF_SPEF_DIR)"; exit 1; }
 	@rm -rf $(REVIEW_DIR) && mkdir -p $(REVIEW_DIR)
@@ -191,15 +196,19 @@ review-timing: $(FINAL_STAMP)
 	@echo "PASS review-timing: $$(wc -l < $(REVIEW_DIR)/review.tsv) figures in $(REVIEW_DIR)/review.tsv"
 
 # With a setup uncertainty of most of the period, the figures must read negative and fail.
-review-timing-bad: $(FINAL_STAMP)
+review-timing-bad: $(CHECKED_STAMP)
 	@mkdir -p $(BUILD)/checks
-	@if MODE=func CORNER=slow REVIEW_SPEF=$(BUILD)/final/$(DESIGN)_slow.spef REVIEW_SDC=tests/cases/review_bad.sdc \
+	@if MODE=func CORNER=slow REVIEW_SPEF=$(LAYOUT_DIR)/$(DESIGN)_slow.spef REVIEW_SDC=tests/cases/review_bad.sdc \
 	    REVIEW_OUT=$(BUILD)/checks/review_bad.tsv $(PNR_RUN) flow/review_timing.tcl \
 	    > $(BUILD)/checks/review_bad.log 2>&1; then \
 	    tail -20 $(BUILD)/checks/review_bad.log; echo "review-timing-bad: the bad constraints passed"; exit 1; fi
 	@grep -q "FAIL review: write gate enable setup at func slow is negative" $(BUILD)/checks/review_bad.log || \
 	    { tail -20 $(BUILD)/checks/review_bad.log; echo "review-timing-bad: not failed on the enable's slack"; exit 1; }
 	@echo "review-timing-bad: failed as expected"
+
+# ECO 1 on the released layout
+
+include flow/eco1.mk
 
 # Hand-off views for the level above
 
@@ -208,11 +217,14 @@ include flow/handoff.mk
 # Sign-off reads the final DEF and GDS named in its configuration. The project's own checks run
 # after it whatever its verdict, and either one failing fails the target. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, which must then be committed.
+# ECO 1 follows with its own layout, sign-off and checks (flow/eco1.mk), and both must pass.
 OWN_CHECKS := capture capture-signoff review-timing review-timing-bad check check-gds check-straps check-vt check-sources checks
 SIGNOFF_FLAGS ?=
 signoff: $(GDS_STAMP)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); verdict=$$?; \
-	    $(MAKE) --no-print-directory -k $(OWN_CHECKS) && exit $$verdict
+	    $(MAKE) --no-print-directory -k $(OWN_CHECKS); own=$$?; \
+	    $(MAKE) --no-print-directory eco1-signoff; eco1=$$?; \
+	    test $$verdict -eq 0 -a $$own -eq 0 -a $$eco1 -eq 0
 
 # Feed points for the static drop, as the power grid stage placed them. The sign-off configuration
 # includes a committed copy, which must match the grid that the flow builds.
@@ -287,23 +299,6 @@ drop-map-idle: $(GDS_STAMP)
 	    --limits signoff/$(DESIGN).limits.toml --png $(BUILD)/ir_drop_idle.png \
 	    --report $(BUILD)/feed_currents_idle.txt
 
-# ECO 1: the revised counters as a patch on a copy of the sources, so that rtl/ and tb/ stay as
-# released. The saturation check runs on the copy, and must see the released counters wrap.
-
-ECO_SOURCE_DIR := $(BUILD)/eco1/source
-ECO_PATCH := eco/counters.patch
-.PHONY: eco-sources eco-saturation
-eco-sources:
-	@rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
-	@cp -r rtl tb model sim design.json $(ECO_SOURCE_DIR)/
-	@patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-	@sed -i 's#"\(rtl\|tb\|model\|sim\)/#"$(ECO_SOURCE_DIR)/\1/#' $(ECO_SOURCE_DIR)/design.json
-	@echo "eco-sources: $(ECO_PATCH) applied to $(ECO_SOURCE_DIR)"
-
-eco-saturation: eco-sources
-	$(MAKE) --no-print-directory check-saturation CONTROL_REGS=$(ECO_SOURCE_DIR)/rtl/control_regs.sv
-	$(MAKE) --no-print-directory check-saturation-bad
-
 # Checks
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_layout.py --kit $(KIT_DIR)/kit.json
@@ -324,8 +319,8 @@ check-bad: $(KIT_STAMP)
 
 # Checks on the final layout, each with a bad case that must fail for its reason
 
-check-gds: $(GDS_STAMP)
-	$(PYTHON) scripts/gds_layers.py $(GDS) --kit $(KIT_DIR)/kit.json
+check-gds: $(CHECKED_GDS_STAMP)
+	$(PYTHON) scripts/gds_layers.py $(LAYOUT_DIR)/$(DESIGN).gds --kit $(KIT_DIR)/kit.json
 
 check-gds-bad: $(KIT_STAMP)
 	@mkdir -p $(BUILD)/checks
@@ -337,8 +332,8 @@ check-gds-bad: $(KIT_STAMP)
 	    { cat $(BUILD)/checks/gds_bad.log; echo "check-gds-bad: no '$$layer' failure"; exit 1; }; done
 	@cat $(BUILD)/checks/gds_bad.log; echo "check-gds-bad: failed as expected"
 
-check-straps: $(FINAL_STAMP)
-	$(PYTHON) scripts/strap_share.py $(BUILD)/final/$(DESIGN).def --tech-lef $(KIT_DIR)/tech.lef \
+check-straps: $(CHECKED_STAMP)
+	$(PYTHON) scripts/strap_share.py $(LAYOUT_DIR)/$(DESIGN).def --tech-lef $(KIT_DIR)/tech.lef \
 	    --max-percent $(MAX_STRAP_PERCENT)
 
 check-straps-bad: $(KIT_STAMP)
@@ -350,8 +345,8 @@ check-straps-bad: $(KIT_STAMP)
 	    { cat $(BUILD)/checks/straps_bad.log; echo "check-straps-bad: no 'M6' failure"; exit 1; }
 	@cat $(BUILD)/checks/straps_bad.log; echo "check-straps-bad: failed as expected"
 
-check-vt: $(FINAL_STAMP)
-	$(PYTHON) scripts/vt_share.py $(BUILD)/final/$(DESIGN).def --max-slvt $(MAX_SLVT_PERCENT)
+check-vt: $(CHECKED_STAMP)
+	$(PYTHON) scripts/vt_share.py $(LAYOUT_DIR)/$(DESIGN).def --max-slvt $(MAX_SLVT_PERCENT)
 
 check-vt-bad:
 	@mkdir -p $(BUILD)/checks
@@ -409,6 +404,5 @@ clean:
 	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks
 
 # The project's own checks judge the last layout of the flow.
-LAYOUT_DIR := $(BUILD)/final
 include tools/checks.mk
 include tools/equiv.mk
