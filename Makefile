@@ -361,7 +361,10 @@ layout-checks-bad: check-gds-bad check-straps-bad check-vt-bad
 
 # Continuous integration: the function checks of sign-off, the flow through routing and the final
 # netlist, the early sign-off of the placed design, the layout and scan checks, the gate on slack and
-# router violations of the last database (after the routed ECO), and the equivalence of the last netlist. Each own check also runs on its bad input.
+# router violations of the last database (after the routed ECO), and the equivalence of the last
+# netlist. Each own check also runs on its bad input. ECO 1 joins with the function checks of its
+# configuration and its saturation check, its stage through routing and its final netlist, the same
+# gate, and the equivalence of that netlist with the patched RTL.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # The function checks run beside the layout flow, then the judges of the layout beside the
@@ -374,21 +377,26 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	$(MAKE) --no-print-directory -j 2 ci-judge ci-equiv
 
-ci-layout: $(GDS_STAMP) $(CAPTURE_STAMP)
+ci-layout: $(GDS_STAMP) $(CAPTURE_STAMP) $(ECO1_FINAL_STAMP)
 
 ci-judge:
 	$(MAKE) --no-print-directory -j 1 ci-flow ci-early ci-checks
 
 ci-equiv:
-	$(MAKE) --no-print-directory -j 1 equiv equiv-bad
+	$(MAKE) --no-print-directory -j 1 equiv equiv-bad eco1-equiv
 
-ci-function:
+ci-function: $(ECO1_SOURCE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff/ci-function
+	signoff run $(ECO1_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1-function
+	$(MAKE) --no-print-directory eco-saturation
 
-ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP)
+ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP) $(ECO1_STAMP)
 	$(PYTHON) scripts/pending_gate.py $(BUILD)/eco/figures.txt \
 	    --require setup_wns_ps hold_wns_ps router_violations
+	$(PYTHON) scripts/pending_gate.py $(ECO1)/eco/figures.txt \
+	    --require setup_wns_ps hold_wns_ps router_violations
+	$(MAKE) --no-print-directory check-eco1-removed
 	@if $(PYTHON) scripts/pending_gate.py tests/cases/gate_bad_figures.txt --pending /dev/null \
 	    > $(BUILD)/gate_bad.log 2>&1; then cat $(BUILD)/gate_bad.log; \
 	    echo "gate: the bad figures passed"; exit 1; else echo "gate: bad figures failed as expected"; fi
