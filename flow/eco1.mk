@@ -25,12 +25,13 @@ eco-saturation: eco-sources
 	$(MAKE) --no-print-directory check-saturation CONTROL_REGS=$(ECO_SOURCE_DIR)/rtl/control_regs.sv
 	$(MAKE) --no-print-directory check-saturation-bad
 
-# Synthesis of the patched RTL, with the released design's script and settings
+# Synthesis of the patched RTL, with the released design's script and settings. It follows the
+# patched RTL's content, so a change to the testbench half of the patch leaves the layout as it is.
 
 ECO1_SYNTH_STAMP := $(ECO1)/synth/stamp
 eco1-synth: $(ECO1_SYNTH_STAMP)
 $(ECO1_SYNTH_STAMP): $(KIT_STAMP) $(ECO1_SOURCE_STAMP) FORCE
-	$(call stage,synth,$(KIT_STAMP) $(ECO1_SOURCE_STAMP) tools/synth.tcl tools/tools.mk $(FUNC_SDC) \
+	$(call stage,synth,$(KIT_STAMP) $(ECO1_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) \
 	    =$(SYNTH_EFFORT) "=$(SYNTH_VERSION)",\
 	    SYNTH_DIR=$(ECO1)/synth RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTH_RUN) && \
 	    $(PYTHON) scripts/vt_share.py $(ECO1)/synth/$(DESIGN).v --max-slvt $(MAX_SLVT_PERCENT))

@@ -275,9 +275,21 @@ while {[llength $nets]} {
 }
 puts "eco1: [llength $removed] dead cells removed"
 
-# Repair may size and buffer only what the ECO adds.
+# Repair may size and buffer only what the ECO adds, and the nets that reach it.
 foreach inst [$block getInsts] {
     if {[start_cell $inst]} { $inst setDoNotTouch 1 }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set reaches_patch 0
+    foreach iterm [$net getITerms] {
+        if {![start_cell [$iterm getInst]]} { set reaches_patch 1; break }
+    }
+    if {!$reaches_patch} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
 }
 
 # The new logic is timed on estimates from its first places and repaired before it is routed, when
@@ -363,5 +375,6 @@ puts "eco1: $added cells added, [llength $removed] removed, $resized resized, $m
 report_stage eco
 report_route eco $build/eco/drc.rpt
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 write_db $build/eco/$design.odb
 write_def $build/eco/$design.def
