@@ -214,6 +214,72 @@ first full pass, and their review gave the findings CR-1 to CR-5 below.
      - the capture-mode timing run, with the residual macros' clock pins among
        its endpoints
 
+Review of ECO 1
+---------------
+
+ECO 1 (saturating counters that clear on read, see the interface, Control
+registers) is patched into the routed layout of release 1.1. Its review worked
+cases through the plan's sections on the ECO and on the release, and gave EC-1
+to EC-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - If synthesis gives each counter a clock gate on its own event, an ECO
+       that copies only the flops' D cones leaves that gate and the coarse
+       ``u_count_clock_gate`` closed on a read with no event: the counter keeps
+       5 and the next read returns the same events. Copying the patched
+       netlist's gates instead adds clock-tree cells with their test enables
+       tied low.
+     - serious
+     - No clock gate is added. The enable pins of the existing gates are
+       rewired to new enable logic and keep ``scan_en`` on their test pins.
+       Synthesis infers no gate for a counter here (the counters' enables are
+       hold multiplexers in the D cones, which the ECO copies), so the only
+       gate to rewire is ``u_count_clock_gate``; the ECO finds it because its
+       enable's logic differs.
+     - equivalence of the ECO's netlist with the patched RTL; the frozen clock
+       tree; the scan shift simulation on the ECO's netlist; the ``counters``
+       sequence, which reads an idle counter twice
+   * - EC-2
+     - A hand-off made the release 1.1 way takes every view from the release's
+       build folder and hands off the old layout (ID 0x57460001). Pointed at
+       the ECO's files it fails on the committed SDC's layout hash, and a new
+       SDC breaks the release 1.1 hand-off in the same build.
+     - serious
+     - The ECO writes its own database, DEF, SPEF, netlists and GDS in its own
+       folder. Its hand-off has its own committed SDC folder and checks that
+       its netlist reads ``ID`` as 0x57460002.
+     - both hand-offs from one build, each with its consistency check
+   * - EC-3
+     - No bench run reaches saturation (2^32 events), and the reading
+       ``(clear ? 0 : count) + (event & ~&count)`` loses the event in a cycle
+       at all ones with an event and a read (0 where 1 is right) while every
+       read still looks right.
+     - serious
+     - The plan states the next value as ``clear ? event : (event && count !=
+       '1 ? count + 1 : count)``. A short simulation deposits 0xFFFFFFFD into
+       each counter by register name and steps events and reads through the
+       limit, that cycle included.
+     - the saturation check on the patched RTL and on the ECO's netlist, in CI
+       and in ``make signoff``; it fails on the released counters, which wrap
+   * - EC-4
+     - A counter read that the slave passed on before the edge at which an AXI
+       reset takes effect is still captured and cleared by the core with no
+       response, so "a read has no effect either way" is false for counters.
+     - minor
+     - The interface gives the outcome by the edge at which the read is passed
+       on, as for writes: such a read clears the counter and its value is lost.
+     - the reset sweep across a counter read, with the counter checked after
+       each row
+
 Results
 -------
 
