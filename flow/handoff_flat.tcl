@@ -1,5 +1,6 @@
-# Flat port timing of the final block at one corner and mode (CORNER, MODE and HANDOFF_WORK in the
-# environment), for the hand-off SDC and the check of the timing views
+# Flat port timing of a final layout at one corner and mode (CORNER, MODE and HANDOFF_WORK in the
+# environment, and HANDOFF_LAYOUT where it is not build/final), for the hand-off SDC and the check of
+# the timing views
 
 source flow/settings.tcl
 source flow/procs.tcl
@@ -8,12 +9,13 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set work $::env(HANDOFF_WORK)
 set sdc_files [dict create func $func_sdc shift $shift_sdc capture $capture_sdc]
+set layout [expr {[info exists ::env(HANDOFF_LAYOUT)] ? $::env(HANDOFF_LAYOUT) : "$build/final"}]
 
 read_kit $corner
-read_db $build/final/$design.odb
+read_db $layout/$design.odb
 set ::clock_tree_built 1
 read_sdc [dict get $sdc_files $mode]
-read_spef $build/final/${design}_$corner.spef
+read_spef $layout/${design}_$corner.spef
 
 # Constraints as resolved
 

@@ -1,5 +1,5 @@
-# Liberty timing view of the final block in a scan mode at one corner (CORNER, MODE and HANDOFF_WORK
-# in the environment)
+# Liberty timing view of a final layout in a scan mode at one corner (CORNER, MODE and HANDOFF_WORK in
+# the environment, and HANDOFF_LAYOUT where it is not build/final)
 
 # One corner a session, as for the functional views of the final stage: with several corners loaded,
 # the fast view takes the slow corner's clock-to-output.
@@ -11,9 +11,10 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set work $::env(HANDOFF_WORK)
 set sdc_files [dict create shift $shift_sdc capture $capture_sdc]
+set layout [expr {[info exists ::env(HANDOFF_LAYOUT)] ? $::env(HANDOFF_LAYOUT) : "$build/final"}]
 
 read_kit $corner
-read_db $build/final/$design.odb
+read_db $layout/$design.odb
 
 # The view is written from the mode's constraints less set_driving_cell, which would otherwise count
 # the clock port's driver into every arc.
@@ -26,6 +27,6 @@ close $sdc_in
 close $sdc_out
 set ::clock_tree_built 1
 read_sdc $work/views_${mode}_$corner.sdc
-read_spef $build/final/${design}_$corner.spef
+read_spef $layout/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_${mode}_$corner $work/${design}_${mode}_$corner.lib
