@@ -1,4 +1,4 @@
-// Saturation and clear on read of the eleven counters, on the RTL or on a netlist
+// Saturation and clear on read of the eleven counters and the ID read, on the RTL or on a netlist
 `timescale 1ns/1ps
 
 module saturation_tb;
@@ -316,27 +316,28 @@ module saturation_tb;
     read_counter(counter);
   endtask
 
-  logic [31:0] status;
-  logic [1:0]  status_response;
-  int          polls;
-  string       kinds;
+  // ID register
+  // +id=HEX compares the ID with HEX, and +id_only ends the run after that read.
+  task read_id();
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [31:0] want;
 
-  initial begin
-    $timeformat(-9, 3, " ns", 12);
-    repeat (RESET_CYCLES) @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    axi_rst_n = 1'b1;
+    axi_read(16'h0000, value, response);
+    $display("%t: ID 0x%08h, response %b", $realtime, value, response);
+    if (!$value$plusargs("id=%h", want))
+      return;
+    if (response === 2'b00 && value === want) begin
+      $display("ID PASS 0x%08h", value);
+    end else begin
+      $display("ID FAIL reads 0x%08h%s, expected 0x%08h", value,
+               response === 2'b00 ? "" : $sformatf(" with response %b", response), want);
+      $error("ID differs from 0x%08h", want);
+    end
+  endtask
 
-    // post-reset clear
-    polls = 0;
-    do begin
-      repeat (16) @(posedge core_clk);
-      axi_read(16'h0004, status, status_response);
-      if (++polls > CLEAR_POLLS)
-        stop($sformatf("STATUS is 0x%08h after %0d reads", status, polls));
-    end while (status_response !== 2'b00 || status[0] !== 1'b0);
-    $display("%t: clear ended, STATUS 0x%08h after %0d reads", $realtime, status, polls);
+  task check_counters();
+    string kinds;
 
     for (int counter = 0; counter < COUNTERS; counter++)
       check_counter(counter);
@@ -355,6 +356,32 @@ module saturation_tb;
                first_failure);
       $error("counter reads differ from the rule");
     end
+  endtask
+
+  logic [31:0] status;
+  logic [1:0]  status_response;
+  int          polls;
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+
+    // post-reset clear
+    polls = 0;
+    do begin
+      repeat (16) @(posedge core_clk);
+      axi_read(16'h0004, status, status_response);
+      if (++polls > CLEAR_POLLS)
+        stop($sformatf("STATUS is 0x%08h after %0d reads", status, polls));
+    end while (status_response !== 2'b00 || status[0] !== 1'b0);
+    $display("%t: clear ended, STATUS 0x%08h after %0d reads", $realtime, status, polls);
+
+    read_id();
+    if (!$test$plusargs("id_only"))
+      check_counters();
     $finish;
   end
 
