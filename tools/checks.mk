@@ -208,3 +208,38 @@ check-saturation-netlist:
 	$(call saturation_run,$(GATE_SIM) $(filter-out %/$(DESIGN).v,$(call netlist_files,$(SATURATION_DIR)/netlist)) \
 	    $(SATURATION_NETLIST),$(SATURATION_DIR)/netlist,+incdir+$(SATURATION_DIR)/netlist -DGATE_NETLIST)
 	@$(PYTHON) checks/saturation.py --summary $(CHECKS_SUMMARY) --name $@ $(SATURATION_DIR)/netlist/saturation.log
+
+# ID register of a netlist
+
+.PHONY: check-id-netlist check-id-netlist-bad
+
+# ID_EXPECTED is 0x and eight hex digits. A netlist that reads another ID, or none, fails.
+ID_DIR = $(CHECKS_DIR)/id
+ID_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+ID_EXPECTED ?=
+ID_BAD_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+ID_BAD_VALUE ?= 0x57460001
+
+# The bench needs its deposit map on a netlist, although the ID read makes no deposit.
+# $(1): netlist, $(2): folder
+define id_run
+	@test -s $(1) || { $(CHECK_FAIL) $@ "no netlist $(1)"; exit 1; }
+	@echo "$(ID_EXPECTED)" | grep -qx '0x[0-9a-fA-F]\{8\}' || \
+	    { $(CHECK_FAIL) $@ "ID_EXPECTED '$(ID_EXPECTED)' is not 0x and eight hex digits"; exit 1; }
+	@$(call kit_cell_models,$(2)) || { $(CHECK_FAIL) $@ "no cell models"; exit 1; }
+	@rm -f $(2)/saturation_map.svh
+	@$(PYTHON) checks/saturation_map.py $(1) > $(2)/saturation_map.svh || \
+	    { $(CHECK_FAIL) $@ "no deposit map from $(1)"; exit 1; }
+	$(call saturation_run,$(GATE_SIM) $(filter-out %/$(DESIGN).v,$(call netlist_files,$(2))) $(1),$(2),\
+	    +incdir+$(2) -DGATE_NETLIST +id=$(patsubst 0x%,%,$(ID_EXPECTED)) +id_only)
+endef
+
+check-id-netlist:
+	$(call id_run,$(ID_NETLIST),$(ID_DIR))
+	@$(PYTHON) checks/saturation.py --id --summary $(CHECKS_SUMMARY) --name $@ $(ID_DIR)/saturation.log
+
+# A netlist that reads ID_BAD_VALUE must fail on that value.
+check-id-netlist-bad:
+	$(call id_run,$(ID_BAD_NETLIST),$(ID_DIR)/bad)
+	@$(PYTHON) checks/saturation.py --id --summary $(CHECKS_SUMMARY) --name $@ \
+	    --expect-fail "ID reads $(ID_BAD_VALUE)" $(ID_DIR)/bad/saturation.log
