@@ -409,7 +409,7 @@ ci-checks: check check-bad check-gds check-straps check-vt layout-checks-bad che
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts \
-	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/eco1
 
 # The project's own checks judge the last layout of the flow.
 include tools/checks.mk

@@ -575,6 +575,17 @@ handoff-6dda8ac).
 Both netlists are checked to have exactly the abstract's 1,949 signal ports,
 and the LVS netlist also VDD and VSS with cell pins on them.
 
+ECO 1 (saturating counters that clear on read, ``ID`` 0x57460002) has its own
+layout in ``build/eco1/final``, and ``make handoff-eco1`` writes its views into
+``build/eco1/handoff`` with the same steps and checks. Its hand-off SDC is
+committed apart, in ``constraints/handoff_eco1`` (``make handoff-sdc-eco1``
+renews it), and its netlist must read ``ID`` as 0x57460002 in a short
+simulation of an AXI4-Lite read after reset; release 1.1's netlist fails that
+check, as ``make handoff-eco1-bad`` shows. ``make handoff`` still writes
+release 1.1's views from ``build/final`` in the same build. ECO 1's pins,
+outline and abstract are those of release 1.1, since the ECO moves no start
+cell and adds no port.
+
 Hand-off SDC
 ~~~~~~~~~~~~
 
