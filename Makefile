@@ -405,7 +405,8 @@ ci-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/ci-early
 
 ci-checks: check check-bad check-gds check-straps check-vt layout-checks-bad check-sources check-sources-bad \
-    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad handoff-bad review-timing-bad
+    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad handoff-bad review-timing-bad \
+    handoff-eco1-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts \
