@@ -6,45 +6,37 @@ import re
 from verdict import exit_code, finish
 
 
-def read_run(log):
+def judge(log, pass_pattern, fail_patterns, missing):
+    """Passed and figures of a run: the first failure line it printed, else its pass line and exit."""
     status = exit_code(log)
     try:
         text = open(log).read()
     except OSError:
         return False, "no log"
-    passed = re.search(r"^SATURATION PASS (\d+) counters, (\d+) reads as expected$", text, re.M)
-    failed = re.search(r"^SATURATION FAIL (.*)$", text, re.M)
-    if failed:
-        return False, failed[1]
+    for prefix, pattern in fail_patterns:
+        failed = re.search(pattern, text, re.M)
+        if failed:
+            return False, prefix + failed[1]
     if status is None:
         return False, "no exit status"
+    passed = re.search(pass_pattern, text, re.M)
     if not passed:
-        return False, f"no verdict line (simulator exit {status})"
+        return False, f"no {missing} (simulator exit {status})"
     if status != 0:
         return False, f"simulator exit {status}"
-    return True, f"{passed[1]} counters, {passed[2]} reads as expected"
+    return True, passed
+
+
+def read_run(log):
+    passed, result = judge(log, r"^SATURATION PASS (\d+) counters, (\d+) reads as expected$",
+                           [("", r"^SATURATION FAIL (.*)$")], "verdict line")
+    return (True, f"{result[1]} counters, {result[2]} reads as expected") if passed else (False, result)
 
 
 def read_id(log):
-    status = exit_code(log)
-    try:
-        text = open(log).read()
-    except OSError:
-        return False, "no log"
-    passed = re.search(r"^ID PASS (0x[0-9a-f]{8})$", text, re.M)
-    failed = re.search(r"^ID FAIL (.*)$", text, re.M)
-    stopped = re.search(r"^SATURATION FAIL (.*)$", text, re.M)
-    if failed:
-        return False, "ID " + failed[1]
-    if stopped:
-        return False, stopped[1]
-    if status is None:
-        return False, "no exit status"
-    if not passed:
-        return False, f"no ID verdict line (simulator exit {status})"
-    if status != 0:
-        return False, f"simulator exit {status}"
-    return True, f"ID reads {passed[1]}"
+    passed, result = judge(log, r"^ID PASS (0x[0-9a-f]{8})$",
+                           [("ID ", r"^ID FAIL (.*)$"), ("", r"^SATURATION FAIL (.*)$")], "ID verdict line")
+    return (True, f"ID reads {result[1]}") if passed else (False, result)
 
 
 def main():
