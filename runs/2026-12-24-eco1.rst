@@ -129,7 +129,7 @@ Sign-off
 --------
 
 ``signoff run signoff/waterfall_bsid_eco1.toml --record`` on this layout (run
-eco1-signoff-9acf52c, 5,690 s at eight jobs, beside other work) gives:
+eco1-signoff-9acf52c, 5,784 s at eight jobs, beside other work) gives:
 
 .. code-block:: text
 
@@ -213,7 +213,12 @@ Own checks on the ECO's layout
    * - capture mode on the flow's parasitics (SS, FF)
      - setup +626.7 and +660.6 ps, hold +18.6 and +1.3 ps (release 1.1: +626.9
        and +660.7, +18.5 and +1.3 ps)
-   * - straps, SLVT share, GDS layers, removed-cell list
+   * - capture mode on sign-off's parasitics (``make eco1-layout-checks``)
+     - setup +627.8 and +661.0 ps, hold +19.8 and +2.5 ps at SS and FF
+   * - residual macro review figures on sign-off's parasitics
+     - 24 figures, as for release 1.1 (slice input hold +63.3 ps at SS, +19.4
+       ps at FF, read data setup +276.0 ps at SS)
+   * - straps, SLVT share (12.1%), GDS layers, removed-cell list
      - pass
    * - ``make handoff-eco1`` (run handoff-eco1-9acf52c, 375 s)
      - 28 files; consistency passes on 27,960 port checks, 3 pessimistic

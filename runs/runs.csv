@@ -54,5 +54,5 @@ eco1-extracted,2026-12-24,6992fe1,2,eco route,-23.4,-1539,8.9,,0,61261,86656,640
 eco1-held,2026-12-24,6992fe1,2,eco route,-135.6,,8.9,,0,61261,86654,64097,as eco1-extracted with every start cell held in place: repair on extracted wires found no room and stalled after its first round
 eco1-estimates,2026-12-24,dbc8dd5,2,eco final,11.7,0,8.9,,0,61261,86715,64097,new logic repaired on placement estimates before the route; 1795 cells added of which 114 buffers on start nets far from the patch
 eco1-held-nets,2026-12-24,4281d61,2,eco final,6.8,0,8.9,,0,61261,86650,64097,as eco1-estimates with start nets that reach no new cell held: 1730 cells added; 0 start cells moved or resized; 2338 nets routed again; 0 router violations
-eco1-signoff-9acf52c,2026-12-24,9acf52c,2,sign-off,32.3,0,1.9,0,0,61233,86650,64097,signoff run of signoff/waterfall_bsid_eco1.toml with --record on the layout of eco1-held-nets (working build): SIGNOFF PASS (29 checks; frozen 6 of 6 with 1730 added 1439 removed 0 moved 0 resized 4011 nets rerouted; goals met); drop 2.78%; 194.6 mW; every own check on the ECO passed; 5690 s
+eco1-signoff-9acf52c,2026-12-24,9acf52c,2,sign-off,32.3,0,1.9,0,0,61233,86650,64097,signoff run of signoff/waterfall_bsid_eco1.toml with --record on the layout of eco1-held-nets (working build): SIGNOFF PASS (29 checks; frozen 6 of 6 with 1730 added 1439 removed 0 moved 0 resized 4011 nets rerouted; goals met); drop 2.78%; 194.6 mW; every own check on the ECO passed; 5784 s
 handoff-eco1-9acf52c,2026-12-24,9acf52c,2,hand-off views,,,,,,61233,86650,64097,make handoff-eco1 on the same build: 28 files in 375 s; consistency passed (27960 checks; 3 out_valid hold checks explained); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460002
