@@ -376,3 +376,24 @@ check) and in the four-state simulator.
        and FF) and the write gate's ``ENA`` is an endpoint (+4,415.0 ps at
        SS) (``make review-timing`` on sign-off's parasitics)
      - release-5363d5b
+   * - EC-1
+     - ``u_count_clock_gate`` is the only gate rewired, its ``SE`` stays on
+       ``scan_en``; the ECO's netlist is equivalent to the patched RTL
+       (sign-off equiv and rtl, ``make eco1-equiv``); the frozen clock tree
+       passes; the scan shift simulation passes through all 16 chains of the
+       ECO's netlist; the ``counters`` phase of ``drops +counters`` reads an
+       idle counter twice and passes
+     - eco1-signoff-9acf52c
+   * - EC-2
+     - ``make handoff`` and ``make handoff-eco1`` both pass from one build, each
+       with its consistency check (27,960 port checks each); the ECO's netlist
+       reads ``ID`` 0x57460002 and release 1.1's fails that check
+     - handoff-eco1-9acf52c
+   * - EC-3
+     - the saturation check passes on the patched RTL and on the ECO's netlist
+       (66 reads) and fails on revision 1 (44 of 66 reads wrong, 22 wrapped)
+     - eco1-signoff-9acf52c own checks
+   * - EC-4
+     - the reset sweep across a counter read passes on the patched RTL and
+       fails on revision 1
+     - eco1-signoff-9acf52c bench
