@@ -226,6 +226,11 @@ Own checks on the ECO's layout
        func); plain OpenSTA within 0.5 ps on 28,002 checks; the netlist reads
        ``ID`` 0x57460002
 
+A clean checkout of commit 7884e13 with an empty build folder (the CI dry run,
+``.ci/run``, 1,653 s) built the same ECO layout: final DEF fb161a05b0f3, the
+same 1,439 removed cells and the same figures (setup +6.8 ps and hold +8.9 ps
+on the flow's extraction, 0 router violations), and passed every CI step.
+
 Not run yet: the release of this layout as 1.2, that is ``make signoff`` with
 ``--release`` from a clean checkout of the release commit followed by
 ``make handoff-eco1`` on the same build. This run used the working build,
