@@ -56,4 +56,4 @@ eco1-estimates,2026-12-24,dbc8dd5,2,eco final,11.7,0,8.9,,0,61261,86715,64097,ne
 eco1-held-nets,2026-12-24,4281d61,2,eco final,6.8,0,8.9,,0,61261,86650,64097,as eco1-estimates with start nets that reach no new cell held: 1730 cells added; 0 start cells moved or resized; 2338 nets routed again; 0 router violations
 eco1-signoff-9acf52c,2026-12-24,9acf52c,2,sign-off,32.3,0,1.9,0,0,61233,86650,64097,signoff run of signoff/waterfall_bsid_eco1.toml with --record on the layout of eco1-held-nets (working build): SIGNOFF PASS (29 checks; frozen 6 of 6 with 1730 added 1439 removed 0 moved 0 resized 4011 nets rerouted; goals met); drop 2.78%; 194.6 mW; every own check on the ECO passed; 5784 s
 handoff-eco1-9acf52c,2026-12-24,9acf52c,2,hand-off views,,,,,,61233,86650,64097,make handoff-eco1 on the same build: 28 files in 375 s; consistency passed (27960 checks; 3 out_valid hold checks explained); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460002
-handoff-rel-4bac6b3,2026-12-24,4bac6b3,2,hand-off views,,,,,,61139,86359,64097,make handoff of release 1.1 on the working build that also holds ECO 1 after the hand-off rules took their folders as variables: 28 files in 358 s; consistency passed (27960 checks; 3 explained); release 1.1 views still build beside the ECO's
+handoff-rel-c216609,2026-12-24,c216609,2,hand-off views,,,,,,61139,86359,64097,make handoff of release 1.1 on the working build that also holds ECO 1 after the hand-off rules took their folders as variables: 28 files in 358 s; consistency passed (27960 checks; 3 explained); release 1.1 views still build beside the ECO's
