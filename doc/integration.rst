@@ -19,6 +19,18 @@ synthesis, floorplan, pins and clocks are the same, and placement, the clock
 tree and routing were redone on the new grid. The run table is
 ``runs/runs.csv``.
 
+Release 1.2 is ECO 1 on that layout: the counters saturate and clear on read
+and ``ID`` reads 0x57460002. Its pins, outline, abstract, feed points and
+clock tree are release 1.1's, and its layout differs only in the
+control-register region (1,730 cells added, 1,439 removed). A clean checkout
+of the release commit be91fa6 signed off both layouts with the release bars
+(run release-be91fa6) and built both sets of views (runs handoff-eco1-be91fa6
+and handoff-be91fa6). The figures below are release 1.1's unless they name an
+ECO 1 run. ECO 1's own figures are in its records
+(``runs/2026-12-24-eco1.rst`` and ``runs/2026-12-24-release-1.2.rst``): the
+same static drop (2.78%) and workload power (194.6 mW), and views that pass
+the same consistency check.
+
 .. image:: ../runs/waterfall_bsid_floorplan.png
    :width: 900
    :alt: floorplan of the layout of 16049a0 (run signoff-16049a0): residual

@@ -231,7 +231,10 @@ A clean checkout of commit 7884e13 with an empty build folder (the CI dry run,
 same 1,439 removed cells and the same figures (setup +6.8 ps and hold +8.9 ps
 on the flow's extraction, 0 router violations), and passed every CI step.
 
-Not run yet: the release of this layout as 1.2, that is ``make signoff`` with
-``--release`` from a clean checkout of the release commit followed by
-``make handoff-eco1`` on the same build. This run used the working build,
-whose release 1.1 stages were copied from release-5363d5b.
+The sign-off above used the working build, whose release 1.1 stages were
+copied from release-5363d5b. The release of this layout as 1.2 followed: a
+clean checkout of be91fa6 ran ``make signoff`` with ``--release`` for both
+configurations, then ``make handoff-eco1`` and ``make handoff`` on the same
+build, and every step passed with the same figures (runs release-be91fa6,
+handoff-eco1-be91fa6, handoff-be91fa6; record
+``runs/2026-12-24-release-1.2.rst``).

@@ -57,3 +57,6 @@ eco1-held-nets,2026-12-24,4281d61,2,eco final,6.8,0,8.9,,0,61261,86650,64097,as 
 eco1-signoff-9acf52c,2026-12-24,9acf52c,2,sign-off,32.3,0,1.9,0,0,61233,86650,64097,signoff run of signoff/waterfall_bsid_eco1.toml with --record on the layout of eco1-held-nets (working build): SIGNOFF PASS (29 checks; frozen 6 of 6 with 1730 added 1439 removed 0 moved 0 resized 4011 nets rerouted; goals met); drop 2.78%; 194.6 mW; every own check on the ECO passed; 5784 s
 handoff-eco1-9acf52c,2026-12-24,9acf52c,2,hand-off views,,,,,,61233,86650,64097,make handoff-eco1 on the same build: 28 files in 375 s; consistency passed (27960 checks; 3 out_valid hold checks explained); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460002
 handoff-rel-c216609,2026-12-24,c216609,2,hand-off views,,,,,,61139,86359,64097,make handoff of release 1.1 on the working build that also holds ECO 1 after the hand-off rules took their folders as variables: 28 files in 358 s; consistency passed (27960 checks; 3 explained); release 1.1 views still build beside the ECO's
+release-be91fa6,2026-12-24,be91fa6,2,sign-off,32.3,0,1.9,0,0,61233,86650,64097,release 1.2: make signoff with --release from a clean checkout beside the locked limits; release 1.1 configuration SIGNOFF PASS (29 checks; lock and record passed; final DEF 61de369589b4) and ECO 1 configuration SIGNOFF PASS (30 checks; frozen 6 of 6; goals; record; ECO DEF fb161a05b0f3); every recorded figure equal to signoff-16049a0 and eco1-signoff-9acf52c; every own check on both passed; figures in this row are ECO 1's; 13649 s
+handoff-eco1-be91fa6,2026-12-24,be91fa6,2,hand-off views,,,,,,61233,86650,64097,make handoff-eco1 on the build of release-be91fa6: 28 files in 375 s; consistency passed (27960 checks; 3 out_valid hold checks 4.6 ps pessimistic and explained); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460002; files equal to handoff-eco1-9acf52c but the GDS (build dates)
+handoff-be91fa6,2026-12-24,be91fa6,2,hand-off views,,,,,,61139,86359,64097,make handoff of release 1.1 after handoff-eco1-be91fa6 on the same build: 28 files in 376 s; consistency passed (27960 checks; 3 explained); files equal to handoff-5363d5b but the GDS (build dates)
