@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=latency",
       "+test=idle",
-      "+test=drops",
+      "+test=drops +counters",
       "+test=stitch",
       "+test=order",
       "+test=random +seed=1",
