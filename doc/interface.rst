@@ -89,8 +89,12 @@ from the most significant end, so unit 0 is bits 127:112, the first four hex
 digits of the address as it is written.
 
 A list has a *flavor* and a *locator block length* ``B`` in units (1, 2 or 3,
-that is 16, 32 or 48 bits). Every container of a list starts with the same
-locator block in units 0 to ``B-1``. The C-SIDs follow the block.
+that is 16, 32 or 48 bits). Policies and the residual list are given in the
+block's own container layout, which is the same for both flavors: every
+container of a list starts with the same locator block in units 0 to ``B-1``,
+and the C-SIDs follow the block. For NEXT-C-SID this layout is also the RFC 9800
+encoding. For REPLACE-C-SID it is not, and the descriptor carries the RFC 9800
+encoding that Joining gives.
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +245,30 @@ each without its chained binding SID, then the residual list. All lists must
 share list 1's flavor, ``B`` and block value, or the header drops with
 ``MISMATCH``. The residual list is compared even when it holds no C-SID.
 
-The joined list is packed into containers with list 1's flavor, ``B`` and block:
-unit ``i`` of the joined list goes to container ``i / P``, unit ``B + i % P``,
-and units 0 to ``B-1`` of every container hold the block. The number of
-containers is ``C = max(1, ceil(U / P))`` where ``U`` is the number of units of
-the joined list. ``C`` over 4 drops the header with ``OVERFLOW``.
+The joined list is encoded with list 1's flavor, ``B`` and block into ``C``
+containers, as RFC 9800 (Compressed SRv6 Segment List Encoding) gives for the
+flavor. Container 0 becomes the outer destination address and containers 1 to
+``C-1`` the SRH's segment list. Let ``n`` be the number of C-SIDs of the joined
+list and ``U = n * S`` its units.
+
+NEXT-C-SID: unit ``i`` of the joined list goes to container ``i / P``, unit
+``B + i % P``, units 0 to ``B-1`` of every container hold the block, and the
+units after the last C-SID are zero. ``C = max(1, ceil(U / P))``.
+
+REPLACE-C-SID: container 0 holds the block in units 0 to ``B-1``, the first
+C-SID in units ``B`` and ``B+1``, and zero in the rest, so its argument, the C-SID
+index, is 0. Every further container is a REPLACE-CSID container in packed
+format, with C-SIDs alone and no block. C-SID ``k`` of the joined list (counted
+from 0, ``k`` of 1 or more) goes to container ``1 + (k-1) / 4`` at units
+``2 * ((k-1) % 4)`` and ``2 * ((k-1) % 4) + 1``. The first C-SID that an
+endpoint takes from a container therefore stands in its most significant 32
+bits (C-SID index 3 in the RFC's numbering, which counts from the least
+significant end), and the C-SIDs after the last one are zero.
+``C = 1 + ceil((n - 1) / 4)``.
+
+``C`` over 4 drops the header with ``OVERFLOW``. The joined list therefore holds
+at most ``4 * P`` units with NEXT-C-SID and 13 C-SIDs (26 units) with
+REPLACE-C-SID.
 
 Example, NEXT-C-SID with a 32-bit block fcbb:bb00 (B = 2, P = 6) and
 ``BSID_PREFIX`` = 2, which makes 0x0800 to 0x0bff local binding SIDs:
@@ -262,9 +285,18 @@ Example, NEXT-C-SID with a 32-bit block fcbb:bb00 (B = 2, P = 6) and
   container boundary after 000d, and the block is put back at the head of the
   second container.
 
-With REPLACE-C-SID and the same block, each C-SID is 32 bits and a container holds
-three: ``fcbb:bb00:0001:0002:0001:0003:0001:0004`` holds 0001:0002, 0001:0003 and
-0001:0004.
+Example, REPLACE-C-SID with the same block and prefix. Each C-SID is 32 bits, so a
+policy container holds three:
+
+- Policy 0x010 holds ``0001:0002 0001:0003 0001:0004`` in one container,
+  ``fcbb:bb00:0001:0002:0001:0003:0001:0004``. The residual list is empty.
+- The joined list has three C-SIDs, so ``C = 2``. The destination address is
+  ``fcbb:bb00:0001:0002::`` and the SRH's one entry is the packed container
+  ``0001:0003:0001:0004::``, with Segments Left 1, Last Entry 0 and Hdr Ext Len
+  2.
+- Six C-SIDs ``0001:0002`` to ``0001:0007`` give ``C = 3``:
+  ``fcbb:bb00:0001:0002::``, then ``0001:0003:0001:0004:0001:0005:0001:0006``
+  and ``0001:0007::``.
 
 Drop reasons
 ------------
@@ -327,7 +359,7 @@ wire order. The rewrite engine serializes them.
      - value when forwarded
    * - 127:0
      - ``outer_da``
-     - container 0 of the joined list
+     - container 0 of the encoded joined list
    * - 255:128
      - ``outer_sa``
      - source-address table entry ``sa_index`` of policy 1
@@ -434,7 +466,7 @@ write to a read-only register completes with OKAY and changes nothing.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x57460001
+     - 0x57460003; bits 15:0 are the revision
    * - 0x0004
      - ``STATUS``
      - RO
@@ -482,22 +514,9 @@ write to a read-only register completes with OKAY and changes nothing.
      - RO
      - descriptors taken with reason ``r``, for ``r`` = 1 to 8
 
-Counters are 32 bits, wrap, count at ``core_clk`` and clear on a core reset. A
-descriptor counts when ``out_valid`` and ``out_ready`` are both high.
-
-Revision 2: saturating counters that clear on read
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The table above is revision 1, the design of release 1.1. Revision 2 is ECO 1
-on that layout and changes the counters and ``ID`` only. At two lanes the block
-accepts up to half a header a cycle, 725 million a second, so ``CNT_ACCEPTED``
-of revision 1 wraps every 5.9 s, and software that polls less often cannot tell
-how many times it wrapped. In revision 2 every counter (``CNT_ACCEPTED``,
-``CNT_FORWARDED``, ``CNT_DROPPED``, ``CNT_REASON[1..8]``) stops at 0xFFFFFFFF,
-and a read returns the count since the previous read.
-
-``ID`` reads 0x57460002. Its low 16 bits are the revision, so software can tell
-the two apart.
+Counters are 32 bits, count at ``core_clk``, stop at 0xFFFFFFFF and clear on a
+core reset. A descriptor counts when ``out_valid`` and ``out_ready`` are both
+high. A read returns the count since the previous read of that counter.
 
 The core captures a read's value for the response in one ``core_clk`` cycle,
 the cycle before it acknowledges the read. A read of a counter clears the
@@ -515,11 +534,10 @@ them in the first read's capture cycle, a second read returns 3, the one in the
 capture cycle included. Two reads with nothing accepted between them return 0
 the second time.
 
-Every other register, the reset values and the reset rules are those of
-revision 1. A counter read is passed on to the core like a write (see `A
-transfer across a reset`_), and the edge at which it is passed on decides its
-effect: a read passed on at or before the entry edge of an AXI reset clears the
-counter all the same, and its value is lost with the response.
+A counter read is passed on to the core like a write (see `A transfer across a
+reset`_), and the edge at which it is passed on decides its effect: a read
+passed on at or before the entry edge of an AXI reset clears the counter all
+the same, and its value is lost with the response.
 
 Policy write and commit
 -----------------------
@@ -620,10 +638,9 @@ written, and a ``POLICY_COMMIT`` commits the whole staged policy to the row that
 ``POLICY_INDEX`` names. That commit is in progress until its bank write, like any
 other: it waits for the post-reset clear if one is running, ``commit_busy`` is
 set, and writes to ``STAGE`` and ``POLICY_INDEX`` wait for it. A write passed on
-after the entry edge has no effect, so a policy is written whole or not at all. In
-revision 1 a read has no effect either way. In revision 2 a counter read passed
-on at or before the entry edge clears the counter, and one passed on after it
-has no effect.
+after the entry edge has no effect, so a policy is written whole or not at all. A
+counter read passed on at or before the entry edge clears the counter, and one
+passed on after it has no effect.
 
 When both pins fall in the same cycle, the notice edge is the entry edge. A
 response offered before it completes there as offered; any other request gets
@@ -650,8 +667,8 @@ low is the handshake edge), the rules give:
    * - ``axi_rst_n`` alone
      - no response for ``k`` up to 6, OKAY from 7; the new policy is in the row
        from ``k`` = -1, the old one stays at ``k`` = -2
-     - no response for ``k`` up to 4, OKAY with the count from 5; in revision
-       2 the counter is cleared from ``k`` = -1 and keeps its count at ``k`` = -2
+     - no response for ``k`` up to 4, OKAY with the count from 5; the counter is
+       cleared from ``k`` = -1 and keeps its count at ``k`` = -2
    * - both
      - no response for ``k`` up to 6, OKAY from 7; the row is empty after the clear
      - no response for ``k`` up to 4, OKAY with the count from 5
