@@ -149,7 +149,7 @@ $(GDS_STAMP): $(FINAL_STAMP) FORCE
 	        --allow-empty 'fake.*' --out $(GDS) && \
 	    $(PYTHON) scripts/gds_layers.py $(GDS) --kit $(KIT_DIR)/kit.json)
 
-# The final layout that the checks below judge: release 1.1's here, ECO 1's from flow/eco1.mk
+# The final layout that the checks below judge
 LAYOUT_DIR := $(BUILD)/final
 CHECKED_STAMP := $(FINAL_STAMP)
 CHECKED_GDS_STAMP := $(GDS_STAMP)
@@ -206,10 +206,6 @@ review-timing-bad: $(CHECKED_STAMP)
 	    { tail -20 $(BUILD)/checks/review_bad.log; echo "review-timing-bad: not failed on the enable's slack"; exit 1; }
 	@echo "review-timing-bad: failed as expected"
 
-# ECO 1 on the released layout
-
-include flow/eco1.mk
-
 # Hand-off views for the level above
 
 include flow/handoff.mk
@@ -217,14 +213,13 @@ include flow/handoff.mk
 # Sign-off reads the final DEF and GDS named in its configuration. The project's own checks run
 # after it whatever its verdict, and either one failing fails the target. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv, which must then be committed.
-# ECO 1 follows with its own layout, sign-off and checks (flow/eco1.mk), and both must pass.
-OWN_CHECKS := capture capture-signoff review-timing review-timing-bad check check-gds check-straps check-vt check-sources checks
+OWN_CHECKS := capture capture-signoff review-timing review-timing-bad check check-gds check-straps check-vt check-sources \
+    checks check-saturation check-saturation-bad check-saturation-netlist
 SIGNOFF_FLAGS ?=
 signoff: $(GDS_STAMP)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); verdict=$$?; \
 	    $(MAKE) --no-print-directory -k $(OWN_CHECKS); own=$$?; \
-	    $(MAKE) --no-print-directory eco1-signoff; eco1=$$?; \
-	    test $$verdict -eq 0 -a $$own -eq 0 -a $$eco1 -eq 0
+	    test $$verdict -eq 0 -a $$own -eq 0
 
 # Feed points for the static drop, as the power grid stage placed them. The sign-off configuration
 # includes a committed copy, which must match the grid that the flow builds.
@@ -362,9 +357,7 @@ layout-checks-bad: check-gds-bad check-straps-bad check-vt-bad
 # Continuous integration: the function checks of sign-off, the flow through routing and the final
 # netlist, the early sign-off of the placed design, the layout and scan checks, the gate on slack and
 # router violations of the last database (after the routed ECO), and the equivalence of the last
-# netlist. Each own check also runs on its bad input. ECO 1 joins with the function checks of its
-# configuration and its saturation check, its stage through routing and its final netlist, the same
-# gate, and the equivalence of that netlist with the patched RTL.
+# netlist. Each own check also runs on its bad input.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # The function checks run beside the layout flow, then the judges of the layout beside the
@@ -377,26 +370,22 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	$(MAKE) --no-print-directory -j 2 ci-judge ci-equiv
 
-ci-layout: $(GDS_STAMP) $(CAPTURE_STAMP) $(ECO1_FINAL_STAMP)
+ci-layout: $(GDS_STAMP) $(CAPTURE_STAMP)
 
 ci-judge:
 	$(MAKE) --no-print-directory -j 1 ci-flow ci-early ci-checks
 
 ci-equiv:
-	$(MAKE) --no-print-directory -j 1 equiv equiv-bad eco1-equiv
+	$(MAKE) --no-print-directory -j 1 equiv equiv-bad
 
-ci-function: $(ECO1_SOURCE_STAMP)
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff/ci-function
-	signoff run $(ECO1_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1-function
-	$(MAKE) --no-print-directory eco-saturation
+	$(MAKE) --no-print-directory check-saturation check-saturation-bad
 
-ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP) $(ECO1_STAMP)
+ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP)
 	$(PYTHON) scripts/pending_gate.py $(BUILD)/eco/figures.txt \
 	    --require setup_wns_ps hold_wns_ps router_violations
-	$(PYTHON) scripts/pending_gate.py $(ECO1)/eco/figures.txt \
-	    --require setup_wns_ps hold_wns_ps router_violations
-	$(MAKE) --no-print-directory check-eco1-removed
 	@if $(PYTHON) scripts/pending_gate.py tests/cases/gate_bad_figures.txt --pending /dev/null \
 	    > $(BUILD)/gate_bad.log 2>&1; then cat $(BUILD)/gate_bad.log; \
 	    echo "gate: the bad figures passed"; exit 1; else echo "gate: bad figures failed as expected"; fi
@@ -405,12 +394,11 @@ ci-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/ci-early
 
 ci-checks: check check-bad check-gds check-straps check-vt layout-checks-bad check-sources check-sources-bad \
-    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad handoff-bad review-timing-bad \
-    handoff-eco1-bad
+    check-xprop check-xprop-bad check-scan check-scan-bad check-count check-count-bad handoff-bad review-timing-bad
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts \
-	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/eco1
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks
 
 # The project's own checks judge the last layout of the flow.
 include tools/checks.mk

@@ -1,12 +1,12 @@
 # Hand-off views for the level above, from a final layout that sign-off reads. The Makefile
 # includes this file after its stage rules.
 
-# Release 1.1, with its sign-off run in SIGNOFF_RUN below and no ID check. ECO 1 sets its own values.
+# The hand-off netlist must read this ID.
 HANDOFF_LAYOUT := $(BUILD)/final
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/checks/handoff
 HANDOFF_SDC_DIR := constraints/handoff
-HANDOFF_ID :=
+HANDOFF_ID := 0x57460003
 
 HANDOFF_KIT = $(HANDOFF_WORK)/kit
 HANDOFF_MODES := func shift capture
@@ -35,31 +35,16 @@ HANDOFF_CONSTANTS := scan_en scan_mode
 # A sign-off run of the same layout, whose port slacks consistency.txt also lists where it exists
 SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
 
-# ECO 1 is laid out on release 1.1's database into build/eco1/final, with the same file names, and
-# has its own committed SDC and sign-off run. Its hand-off netlist must read ID 0x57460002. The values
-# are private so that the stages these targets depend on never see them.
-ECO1_HANDOFF_TARGETS := handoff-eco1 handoff-sdc-eco1 handoff-eco1-bad
-$(ECO1_HANDOFF_TARGETS): private HANDOFF_LAYOUT := $(BUILD)/eco1/final
-$(ECO1_HANDOFF_TARGETS): private HANDOFF := $(BUILD)/eco1/handoff
-$(ECO1_HANDOFF_TARGETS): private HANDOFF_WORK := $(BUILD)/eco1/checks/handoff
-$(ECO1_HANDOFF_TARGETS): private HANDOFF_SDC_DIR := constraints/handoff_eco1
-$(ECO1_HANDOFF_TARGETS): private SIGNOFF_RUN := $(BUILD)/signoff/$(DESIGN)_eco1
-$(ECO1_HANDOFF_TARGETS): private HANDOFF_ID := 0x57460002
-
-# The Makefile sets ECO1_FINAL_STAMP and ECO1_GDS_STAMP with ECO 1's stages, possibly after this file,
-# so the ECO 1 targets read them in a second expansion of their prerequisites. Unset, they stop.
-.SECONDEXPANSION:
-eco1_stamp = $(or $($(1)),$(error $(1) is not set: the Makefile has no ECO 1 stage for $@))
-
-# ID check on the hand-off netlist, and on release 1.1's netlist as the bad case. The recipes name
-# these variables rather than $(MAKE) itself, because make -n runs every recipe line that names it.
-HANDOFF_RELEASE_ID := 0x57460001
+# ID check on the hand-off netlist. Its bad case expects the revision before, 0x57460002, of the same
+# netlist. The recipes name these variables rather than $(MAKE) itself, because make -n runs every
+# recipe line that names it.
+HANDOFF_OLD_ID := 0x57460002
 HANDOFF_ID_CHECK = $(MAKE) --no-print-directory check-id-netlist ID_NETLIST=$(HANDOFF)/$(DESIGN).v \
     ID_EXPECTED=$(HANDOFF_ID) ID_DIR=$(HANDOFF_WORK)/id
-HANDOFF_ID_BAD = $(MAKE) --no-print-directory check-id-netlist-bad ID_BAD_NETLIST=$(BUILD)/final/$(DESIGN).v \
-    ID_BAD_VALUE=$(HANDOFF_RELEASE_ID) ID_EXPECTED=$(HANDOFF_ID) ID_DIR=$(HANDOFF_WORK)/id
+HANDOFF_ID_BAD = $(MAKE) --no-print-directory check-id-netlist-bad ID_BAD_NETLIST=$(HANDOFF_LAYOUT)/$(DESIGN).v \
+    ID_BAD_VALUE=$(HANDOFF_ID) ID_EXPECTED=$(HANDOFF_OLD_ID) ID_DIR=$(HANDOFF_WORK)/id
 
-.PHONY: handoff handoff-sdc handoff-bad handoff-eco1 handoff-sdc-eco1 handoff-eco1-bad
+.PHONY: handoff handoff-sdc handoff-bad
 
 # A step's output goes to its log, and only a failure prints it.
 handoff_step = ( $(2) ) > $(HANDOFF_WORK)/$(1).log 2>&1 || \
@@ -80,8 +65,6 @@ define handoff_budgets
 endef
 
 handoff: $(GDS_STAMP) handoff-bad
-handoff-eco1: $$(call eco1_stamp,ECO1_GDS_STAMP) handoff-eco1-bad
-handoff handoff-eco1:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)
 	@start=$$(date +%s); \
 	echo "$@: stack set-up script" && \
@@ -109,7 +92,7 @@ handoff handoff-eco1:
 	$(call handoff_budgets,$(HANDOFF_WORK)/sdc) && \
 	if ! diff -r $(HANDOFF_SDC_DIR) $(HANDOFF_WORK)/sdc > $(HANDOFF_WORK)/sdc.diff; then \
 	    head -20 $(HANDOFF_WORK)/sdc.diff; \
-	    echo "$@: $(HANDOFF_SDC_DIR) differs from the final layout's budgets (make $(patsubst handoff%,handoff-sdc%,$@))"; exit 1; fi && \
+	    echo "$@: $(HANDOFF_SDC_DIR) differs from the final layout's budgets (make handoff-sdc)"; exit 1; fi && \
 	cp $(HANDOFF_SDC_DIR)/*.sdc $(HANDOFF)/constraints/ && \
 	echo "$@: timing views" && \
 	for corner in $(VIEW_CORNERS); do \
@@ -150,21 +133,16 @@ handoff handoff-eco1:
 
 # The committed hand-off SDC follows the layout: after a new final layout, renew it and commit it.
 handoff-sdc: $(FINAL_STAMP)
-handoff-sdc-eco1: $$(call eco1_stamp,ECO1_FINAL_STAMP)
-handoff-sdc handoff-sdc-eco1:
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_SDC_DIR)
 	@$(call handoff_budgets,$(HANDOFF_SDC_DIR))
 	@echo "$@: wrote $(HANDOFF_SDC_DIR)"
 
-# Each check of the hand-off fails on its bad input, and for the reason it was made with. ECO 1's
-# bad case of the ID check is release 1.1's netlist, so it also waits for the release's final stage.
+# Each check of the hand-off fails on its bad input, and for the reason it was made with.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_COMPARE_CASE = $(PYTHON) scripts/handoff_compare.py --work tests/cases/handoff_$$case --modes func \
     --corners slow --tolerance $(HANDOFF_TOLERANCE_PS) --pessimism $(HANDOFF_PESSIMISM_PS) --clocks core_clk \
     --out $(HANDOFF_BAD)/consistency_$$case.txt
 handoff-bad: $(FINAL_STAMP)
-handoff-eco1-bad: $$(call eco1_stamp,ECO1_FINAL_STAMP) $(FINAL_STAMP)
-handoff-bad handoff-eco1-bad:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/constraints
 	@if $(PYTHON) scripts/handoff_lef_check.py tests/cases/handoff_bad.lef --macro $(DESIGN) --def $(FINAL_DEF) \
 	    --sources $(SOURCES_CONFIG) --layers $(HANDOFF_METALS) > $(HANDOFF_BAD)/lef.log 2>&1; then \
@@ -222,5 +200,5 @@ handoff-bad handoff-eco1-bad:
 	    echo "$@: a changed budget was not seen"; exit 1; fi
 	@echo "$@: the stale SDC was seen as expected"
 	@$(if $(HANDOFF_ID),$(HANDOFF_ID_BAD) > $(HANDOFF_BAD)/id.log 2>&1 || \
-	    { cat $(HANDOFF_BAD)/id.log; echo "$@: release 1.1's netlist did not fail the ID check on its ID"; exit 1; })
-	@$(if $(HANDOFF_ID),echo "$@: the ID check failed as expected on release 1.1's netlist")
+	    { cat $(HANDOFF_BAD)/id.log; echo "$@: the netlist passed the ID check for another revision"; exit 1; })
+	@$(if $(HANDOFF_ID),echo "$@: the ID check failed as expected for another revision")
