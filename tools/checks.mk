@@ -176,7 +176,7 @@ check-count-bad:
 
 SATURATION_DIR = $(CHECKS_DIR)/saturation
 CONTROL_REGS ?= $(SOURCE_DIR)/rtl/control_regs.sv
-SATURATION_BAD_REGS ?= $(SOURCE_DIR)/rtl/control_regs.sv
+SATURATION_BAD_REGS ?= tests/cases/control_regs_wrapping.sv
 SATURATION_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 SATURATION_MODELS = $(MACRO_MODELS) $(wildcard $(SOURCE_DIR)/sim/*_ASAP7_75t_R.v)
 SATURATION_RTL = $(filter-out %/control_regs.sv,$(RTL_FILES))
@@ -193,7 +193,7 @@ check-saturation:
 	$(call saturation_run,$(SATURATION_RTL) $(CONTROL_REGS) $(SATURATION_MODELS),$(SATURATION_DIR))
 	@$(PYTHON) checks/saturation.py --summary $(CHECKS_SUMMARY) $(SATURATION_DIR)/saturation.log
 
-# Revision 1 wraps at 0xFFFFFFFF and keeps its count over a read.
+# The bad case's counters wrap at 0xFFFFFFFF and keep their count over a read.
 check-saturation-bad:
 	$(call saturation_run,$(SATURATION_RTL) $(SATURATION_BAD_REGS) $(SATURATION_MODELS),$(SATURATION_DIR)/bad)
 	@$(PYTHON) checks/saturation.py --summary $(CHECKS_SUMMARY) --name $@ --expect-fail "wrapped" \

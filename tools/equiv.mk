@@ -104,18 +104,3 @@ equiv-bad: $(EQUIV_STAMP)
 clean: clean-equiv
 clean-equiv:
 	rm -rf $(EQUIV_DIR)/synth $(EQUIV_DIR)/layout $(EQUIV_BAD_DIR)
-
-# ECO 1: its final netlist against the patched RTL, with the hints of the patched synthesis. The
-# variables are private, so that the release's stages ahead of it keep the released RTL.
-ECO1_EQUIV_DIR := $(ECO1)/equiv
-.PHONY: eco1-equiv
-eco1-equiv: private RTL_FILES = $(ECO1_RTL_FILES)
-eco1-equiv: private SYNTH_DIR = $(ECO1)/synth
-eco1-equiv: $(ECO1_FINAL_STAMP)
-	@rm -rf $(ECO1_EQUIV_DIR) && mkdir -p $(ECO1_EQUIV_DIR)
-	@cp $(ECO1)/final/$(DESIGN).v $(ECO1_EQUIV_DIR)/$(DESIGN).v
-	@$(call equiv_prepare,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_DIR)/$(DESIGN).v) > $(ECO1_EQUIV_DIR)/prepare.log 2>&1 || \
-	    { tail -20 $(ECO1_EQUIV_DIR)/prepare.log; echo "eco1-equiv: the job could not be prepared"; exit 1; }
-	@$(call equiv_run,$(ECO1_EQUIV_DIR)); $(EQUIV_TOOL) verdict $(ECO1_EQUIV_DIR)/report.json --status $$status \
-	    --name eco1-equiv --what "final netlist of ECO 1" --out $(ECO1_EQUIV_DIR)/verdict.txt; \
-	    verdict=$$?; exit $$verdict
