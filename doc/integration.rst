@@ -84,7 +84,7 @@ Resets
      - enters reset
    * - ``core_rst_n``
      - datapath, policy store, control registers, counters
-     - 8 ``core_clk`` cycles (5.52 ns)
+     - 9 ``core_clk`` cycles (6.21 ns)
      - on the 8th ``core_clk`` rising edge after the pin falls
    * - ``axi_rst_n``
      - AXI4-Lite protocol logic
@@ -102,7 +102,8 @@ later the core domain enters reset, and the sequence runs to its end even if
 the pin rises again. Policies, counters and any header or descriptor in flight
 are lost, so the parser and the rewrite engine must reset with the block or
 drop their side of the transfer. After the pin rises the block clears its
-policy rows (258 cycles in the bench of signoff-16049a0) with ``in_ready`` low.
+policy rows with ``in_ready`` low, and the waterfall-bsid interface (Resets)
+gives the edge at which the first header can be accepted.
 An AXI request accepted before the reset completes with SLVERR, and no new
 request is accepted until two ``axi_clk`` edges after the core leaves reset.
 
@@ -222,10 +223,13 @@ the final layout of signoff-16049a0. Pin shapes are 0.084 x 0.024 um on M4 and
      - x 182.5 to 182.9 um, inside the 10 um window at the centre of the edge
        (x 173.0 to 183.0 um)
 
-The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-16049a0),
-so the chip's routing and grid can use those layers over it. The supply pins
-of the abstract are squares of 0.544 um on M7 at the feed points (see Power),
-where the chip's grid reaches the block's M7 straps through V7.
+The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-16049a0).
+The product has no M8 or M9, so signals and the grid share M1 to M7, and M7 is
+the top metal with no via above it. The supply pins of the abstract are squares
+of 0.544 um on the block's M7 straps at the feed points (see Power), and M1 to
+M7 are obstructed everywhere else. The chip's M7 grid therefore reaches each
+pin on M7 itself: a shape of the same net lands on the pin square at its feed
+point, and the block's own straps carry the current on from there.
 
 Power
 -----

@@ -79,7 +79,8 @@ All ports are synchronous to ``core_clk`` except where stated.
 
 ``in_ready`` does not depend combinationally on ``in_valid``, and ``out_valid``
 does not depend on ``out_ready``. The upstream may raise ``in_valid`` and drop
-it again without a transfer.
+it again without a transfer. ``in_header`` is sampled only in the cycle of a
+transfer and may change at any other time.
 
 C-SID lists
 -----------
@@ -164,7 +165,9 @@ Header format
      - Next Header value of the inner packet (41 for IPv6, 4 for IPv4)
    * - 575:560
      - ``inner_len``
-     - length in bytes of the inner packet, its own header included
+     - length in bytes of the inner packet, its own header included; at most
+       65,479, so that the outer payload length fits in 16 bits; a larger value
+       is not allowed
    * - 583:576
      - ``traffic_class``
      - copied to the outer header
@@ -443,8 +446,10 @@ The latency from the cycle in which a header is accepted to the first cycle in
 which its descriptor is on ``out_desc`` with ``out_valid`` high is 14, 18 and 19
 cycles at chain depths one, two and three, for a header alone in a block that is
 out of its post-reset clear. A header that drops before its first fetch
-(``BAD_HEADER``, ``NOT_LOCAL``) takes 14 cycles. Under load a header can take
-longer, and the testbench does not hold the block to a figure there.
+(``BAD_HEADER``, ``NOT_LOCAL``) takes 14 cycles. A walk goes on after
+``MISMATCH`` or ``OVERFLOW`` and fetches every list that chains, so its latency
+is that of its depth. Under load a header can take longer, and the testbench
+does not hold the block to a figure there.
 
 Control registers
 -----------------
@@ -454,7 +459,8 @@ word-aligned byte address. ``s_axi_wstrb`` must be all ones. A write with
 another strobe, or an access to an address not listed (an address that is not
 word-aligned included), completes with SLVERR and changes nothing; a read of
 such an address returns zero. Reads of write-only fields return zero, and a
-write to a read-only register completes with OKAY and changes nothing.
+write to a read-only register completes with OKAY and changes nothing. Bits
+that a register's row does not list read zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +497,8 @@ write to a read-only register completes with OKAY and changes nothing.
      - staging register, word ``w`` at 0x0100 + 4w: words 0 to 15 are list
        containers 0 to 3, four words each, word ``4c`` holding bits 31:0 of
        container ``c``; words 16 and 17 are the descriptor word, bits 31:0 then
-       63:32
+       63:32; keeps its words after a commit; it has no reset, so after power-up
+       and after a core reset its words are undefined until written
    * - 0x0200 to 0x02FC
      - ``SOURCE[0..15]``
      - RW
@@ -546,15 +553,16 @@ Software writes the eighteen ``STAGE`` words, sets ``POLICY_INDEX`` and writes
 ``POLICY_COMMIT``. The commit writes all five macros of the bank in one cycle, so
 a walk reads either the old policy or the new one, never a mix. The B response
 of the ``POLICY_COMMIT`` write is sent after the bank write is done. A header
-accepted after that B response is sent sees the new policy. For a header
+accepted in a cycle in which ``s_axi_bvalid`` of that write is high, or later,
+sees the new policy. For a header
 already in flight the order of its reads against the commit is free: each of its
 reads sees the old or the new row, and a chained walk can see the old policy 1
 and the new policy 2.
 
 A write to ``STAGE`` or ``POLICY_INDEX`` while a commit is in progress waits
-until the commit is done. Bank reads have priority over a commit, but a commit
-waits at most until the reads in flight to its bank are done, because no new
-first read to that bank is granted while it waits.
+until the commit is done. Bank reads have priority over a commit. Once a
+waiting commit has lost its bank to a read, no first step is granted to any bank
+until it is done, so it waits at most for the walks already started.
 
 Commits are held off during the post-reset clear. A commit written then
 completes after the clear. A ``POLICY_COMMIT`` write that an AXI reset cuts off
@@ -576,7 +584,7 @@ synchronizer on its own clock.
      - enters reset
    * - ``core_rst_n``
      - datapath, policy store, control registers, counters
-     - 8 ``core_clk`` cycles
+     - 9 ``core_clk`` cycles
      - on the 8th ``core_clk`` rising edge after the pin falls
    * - ``axi_rst_n``
      - AXI4-Lite protocol logic
@@ -595,14 +603,16 @@ AXI readies have been low for at least one full ``axi_clk`` cycle, the core
 domain enters reset. The sequence runs to its end once requested, even if the
 pin rises again. The core leaves reset two ``core_clk`` edges after the pin
 rises and then clears every policy descriptor row (256 cycles). ``in_ready``
-stays low and commits are held off until the clear ends. Policies and counters
-do not survive a core reset.
+stays low and commits are held off until the clear ends. The first header can
+be accepted at the 258th ``core_clk`` edge after the core leaves reset. Policies
+and counters do not survive a core reset.
 
 From the request until two ``axi_clk`` edges after the core leaves reset, the
 AXI slave accepts no new request: the first request after a core reset is taken
 at the second ``axi_clk`` edge after the core leaves reset. A request that it had
 accepted before completes with SLVERR, and a read returns zero. Such a write is
-lost, since the core reset clears every register anyway.
+lost, since the core reset clears every register but ``STAGE``, and every
+counter, anyway.
 
 An AXI reset alone leaves the datapath running and the registers as they are. A
 request that was in progress is abandoned without a response. The control port
@@ -627,9 +637,11 @@ response already offered at the notice edge (``s_axi_bvalid`` or
 ``s_axi_rvalid`` high there) completes as offered, OKAY and with the data read.
 Any other is SLVERR with zero data, raised at the notice edge, or at the edge
 after the request handshake if that handshake is at the notice edge itself. No
-effect of the request survives: the core reset clears every register and
-counter, and the post-reset clear empties every policy row, a row that the
-commit had written included.
+effect of the request survives: the core reset clears every register but
+``STAGE``, and every counter, and the post-reset clear empties every policy
+row, a row that the commit had written included. A write of which only AW or
+only W was taken by the notice edge completes with SLVERR after the reset and
+has no effect.
 
 An AXI reset alone completes a response whose handshake is at or before its entry
 edge; any other request gets no response. A write that the slave passed on at or
@@ -675,8 +687,9 @@ low is the handshake edge), the rules give:
 
 A header or a descriptor in flight when the core enters reset is lost. The
 upstream and the rewrite engine must reset with the block or discard their side
-of the transfer. ``out_valid`` is low from the cycle in which the core domain
-enters reset.
+of the transfer. ``out_valid`` is low from the cycle that begins at the entry
+edge of a core reset (the edge at which the core domain enters reset); a
+descriptor taken at that edge has been transferred.
 
 Test modes
 ----------

@@ -132,6 +132,8 @@ closes the lane context, carrying an early drop reason where there is one. A
 header that drops at intake (``BAD_HEADER``, ``NOT_LOCAL``) has only the final
 step, four cycles after its start. A walk that stops on ``NO_POLICY``,
 ``BAD_POLICY``, ``LOOP`` or ``DEPTH`` goes to its final step in its next slot.
+A walk goes on after ``MISMATCH`` or ``OVERFLOW`` and fetches every list that
+chains, so its latency is that of its depth.
 
 Every step that is granted in cycle t reaches its lane's alignment stage at
 t + 3, whichever source it reads, so the crossbar slot of a step is its grant
@@ -156,8 +158,9 @@ Priorities, from the highest:
    slot is free now and four cycles ahead and that has a free context. The
    arbiter keeps to the lane that it used last while that lane can take the
    header, and otherwise takes the next lane in turn.
-3. A policy commit, in a cycle in which no read is granted to its bank. While a
-   commit waits, no first step is granted to its bank.
+3. A policy commit, in a cycle in which no read is granted to its bank. Once a
+   waiting commit has lost its bank to a read, no first step is granted to any
+   bank until it is done, so it waits at most for the walks already started.
 
 A context is taken when its walk starts and freed when the builder retires it.
 Retirement is in acceptance order, so the builder keeps a queue of the (lane,
@@ -324,8 +327,10 @@ output. A core reset is a sequence, because the AXI readies are registered on
 ``axi_clk`` and cannot fall in the same core cycle as the reset: the
 synchronizer's output first makes the slave drop its readies, and six core cycles
 later the core domain enters reset. The interface document gives the edges and
-the minimum lengths. The minimum core reset of eight cycles covers the
-synchronizer (two) and the wait (six). The AXI reset's four ``axi_clk`` cycles
+the minimum lengths. The minimum core reset of nine cycles covers the
+synchronizer (two), the wait (six), and the edge that metastability can lose.
+The stitch lanes and the builder open their clock gates on a registered enable,
+so they need two cycles of reset. The AXI reset's four ``axi_clk`` cycles
 cover its synchronizer (two) and the core side of an abandoned handshake, which
 drops its acknowledge within two ``axi_clk`` cycles of the request falling.
 
