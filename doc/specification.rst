@@ -259,8 +259,14 @@ SRH builder
 -----------
 
 The builder takes the oldest context once it is complete, over one retire bus
-shared by the lanes (its head is kept one-hot and worked out a cycle ahead), and puts the block back at the head of each container (the
-container count is ``max(1, ceil(fill / P))``). It then fills in the SRH fields
+shared by the lanes (its head is kept one-hot and worked out a cycle ahead), and
+encodes the list by its flavor. A NEXT-C-SID list gets the block back at the
+head of each container (``max(1, ceil(fill / P))`` containers). A
+REPLACE-C-SID list gets the block and its first C-SID in the destination and
+its other C-SIDs in packed SRH containers of four, with no block
+(``1 + ceil((fill - 2) / 8)`` containers), as RFC 9800 gives. The lanes check
+``OVERFLOW`` against those four containers, so the REPLACE-C-SID bound (26
+units) is larger than a stored list's. The builder then fills in the SRH fields
 and the outer header and registers the descriptor. Only the output register
 sees ``out_ready``: a one-entry skid behind it takes the packed word when the
 output stalls, and the stages before it move on registered state. A dropped header's
