@@ -114,10 +114,14 @@ encoding that Joining gives.
      - ``8 - B`` rounded down to an even number
 
 With B = 2 a NEXT-C-SID container holds six C-SIDs and a REPLACE-C-SID container
-three. A list of ``n`` C-SIDs holds ``L = n * S`` units. Unit ``i`` of the list
-(counting from 0 over the C-SIDs only) stands in container ``i / P`` at unit
-``B + i % P``. Units that follow the last C-SID are zero. Unit 7 of a
-REPLACE-C-SID container with an odd ``8 - B`` is always zero.
+three. Unit ``i`` of a list (counting from 0 over the C-SIDs only) stands in
+container ``i / P`` at unit ``B + i % P``. Units that follow the last C-SID are
+zero. Unit 7 of a REPLACE-C-SID container with an odd ``8 - B`` is always zero.
+
+The *capacity* of a policy list or a residual list is what its four containers
+hold in this layout, ``4 * P / S`` C-SIDs: 28, 24 and 20 with NEXT-C-SID and 12,
+12 and 8 with REPLACE-C-SID, for ``B`` = 1, 2 and 3. The joined list has a
+bound of its own (see Joining), which is larger for REPLACE-C-SID.
 
 The block compares two lists by flavor, by ``B`` and by the block value (units
 0 to ``B-1`` of container 0). Lists that differ in any of the three cannot be
@@ -184,7 +188,7 @@ Header format
      - reserved
      - ignored
 
-A ``res_count`` over the residual list's capacity (``4 * P / S``) or a
+A ``res_count`` over the residual list's capacity or a
 ``res_block_len`` of 0 drops the header with reason ``BAD_HEADER``.
 
 Policies
