@@ -280,6 +280,53 @@ to EC-4.
      - the reset sweep across a counter read, with the counter checked after
        each row
 
+Review of the REPLACE-C-SID encoding
+------------------------------------
+
+REPLACE-C-SID results now leave the block as RFC 9800 encodings (see the
+interface, Joining). One reviewer who had no part in the change read the
+interface, the specification's lane and builder sections and the changed RTL,
+and walked packets of 1, 2, 5, 6, 9 and 13 C-SIDs with ``B`` = 1, 2 and 3
+through the RFC's endpoint processing. Every endpoint got the right next
+C-SID, and the packing, container count, descriptor fields, dropped headers,
+NEXT-C-SID results and the ``OVERFLOW`` bound in the lanes held. The review
+gave RC-1 and RC-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC-1
+     - The reference model and its worked examples still built the old layout
+       and the old bound: policy 0x010 with three C-SIDs expected one
+       container, and ``B`` = 3 with a list of 8 C-SIDs and a residual of one
+       expected ``OVERFLOW`` where the block forwards ``C`` = 3. The bench
+       compares the block with the model, so the change had no passing
+       evidence.
+     - serious
+     - The model encodes by flavor as Joining gives and bounds ``OVERFLOW`` by
+       ``C`` of at most 4. The worked examples are rewritten and gain cases of
+       1 to 13 C-SIDs, the boundary after a strip, and a residual that both
+       mismatches and overflows.
+     - the model's own testbench on the worked examples; the bench's
+       ``stitch`` and random runs; the interface's example typed into the
+       bench, seen to fail on the RTL before the change
+   * - RC-2
+     - "Capacity" was defined only for the residual list, while the joined
+       list now has a larger bound of its own. A REPLACE-C-SID policy with
+       ``B`` = 3 and 10 C-SIDs drops with ``BAD_POLICY``, which a reader who
+       takes the 13-C-SID bound as its capacity does not expect.
+     - minor
+     - The interface defines a list's capacity once in C-SID lists (28, 24
+       and 20, or 12, 12 and 8 C-SIDs) and says that the joined list's bound
+       is apart from it.
+     - the ``drops`` run's ``BAD_POLICY`` cases at each capacity
+
 Results
 -------
 
