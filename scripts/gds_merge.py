@@ -70,7 +70,9 @@ def main():
     if missing:
         sys.exit(f"gds_merge: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
+    # No build date in the headers, so that the same layout always gives the same file
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"gds_merge: wrote {args.out} with {len(used)} cells under {args.top}")
