@@ -77,6 +77,8 @@ repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(setup_margin) \
     -max_buffer_percent $cts(max_hold_buffer_percent)
+# Setup repair removes buffers, a port's own among them, and every port must keep one.
+buffer_ports
 vt_guard
 detailed_placement
 check_placement -verbose
