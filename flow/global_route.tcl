@@ -29,8 +29,9 @@ report_stage route unrepaired_
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -setup_margin $route(setup_margin)
-# Setup repair removes buffers, a port's own among them, and every port must keep one.
-buffer_ports
+# Setup repair removes buffers, an input port's own among them, and every input port must keep
+# one. Outputs are left alone: a second buffering adds a buffer to every output again.
+buffer_ports -inputs
 vt_guard
 detailed_placement
 check_placement -verbose
