@@ -176,7 +176,7 @@ check-count-bad:
 
 SATURATION_DIR = $(CHECKS_DIR)/saturation
 CONTROL_REGS ?= $(SOURCE_DIR)/rtl/control_regs.sv
-SATURATION_BAD_REGS ?= tests/cases/control_regs_wrapping.sv
+SATURATION_BAD_PATCH ?= tests/cases/counters_wrap.patch
 SATURATION_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 SATURATION_MODELS = $(MACRO_MODELS) $(wildcard $(SOURCE_DIR)/sim/*_ASAP7_75t_R.v)
 SATURATION_RTL = $(filter-out %/control_regs.sv,$(RTL_FILES))
@@ -193,9 +193,13 @@ check-saturation:
 	$(call saturation_run,$(SATURATION_RTL) $(CONTROL_REGS) $(SATURATION_MODELS),$(SATURATION_DIR))
 	@$(PYTHON) checks/saturation.py --summary $(CHECKS_SUMMARY) $(SATURATION_DIR)/saturation.log
 
-# The bad case's counters wrap at 0xFFFFFFFF and keep their count over a read.
+# The bad case is a copy of the control registers whose counters wrap at 0xFFFFFFFF.
 check-saturation-bad:
-	$(call saturation_run,$(SATURATION_RTL) $(SATURATION_BAD_REGS) $(SATURATION_MODELS),$(SATURATION_DIR)/bad)
+	@rm -rf $(SATURATION_DIR)/bad && mkdir -p $(SATURATION_DIR)/bad/rtl
+	@cp $(CONTROL_REGS) $(SATURATION_DIR)/bad/rtl/control_regs.sv
+	@patch -s -d $(SATURATION_DIR)/bad -p1 < $(SATURATION_BAD_PATCH) || \
+	    { $(CHECK_FAIL) $@ "$(SATURATION_BAD_PATCH) does not apply to $(CONTROL_REGS)"; exit 1; }
+	$(call saturation_run,$(SATURATION_RTL) $(SATURATION_DIR)/bad/rtl/control_regs.sv $(SATURATION_MODELS),$(SATURATION_DIR)/bad)
 	@$(PYTHON) checks/saturation.py --summary $(CHECKS_SUMMARY) --name $@ --expect-fail "wrapped" \
 	    $(SATURATION_DIR)/bad/saturation.log
 
