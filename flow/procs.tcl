@@ -110,11 +110,56 @@ proc scene_tns {corner side} {
     return [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]}]
 }
 
+# Scan shift as a second mode beside func, with a scene at each of the session's corners. The
+# session must have named its own mode func (set_mode func before read_sdc).
+proc read_shift_mode {} {
+    global kit shift_sdc
+    set corners [mode_corners func]
+    set_mode shift
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [concat $kit(libs_$corner) $kit(macro_libs)]
+    }
+    read_sdc -mode shift $shift_sdc
+    set_mode func
+}
+
+proc has_mode {mode} {
+    return [expr {$mode in [lmap item [get_modes] { get_name $item }]}]
+}
+
+proc mode_corners {mode} {
+    return [lmap scene [get_scenes -modes $mode] { get_name $scene }]
+}
+
+# {slack scene} of the worst scene of a mode
+proc mode_worst {mode side} {
+    set worst {}
+    foreach scene [mode_corners $mode] {
+        set slack [scene_slack $scene $side]
+        if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack $scene] }
+    }
+    return $worst
+}
+
+proc write_timing_report {file corners} {
+    set out [open $file w]
+    foreach corner $corners {
+        puts $out [format "%s: setup wns %.2f tns %.2f, hold wns %.2f tns %.2f" $corner \
+            [scene_slack $corner max] [scene_tns $corner max] [scene_slack $corner min] [scene_tns $corner min]]
+    }
+    close $out
+    report_checks -path_delay max -group_path_count 5 -scenes $corners >> $file
+    report_checks -path_delay min -group_path_count 5 -scenes $corners >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corners >> $file
+}
+
 # Setup at the first corner, hold at the last, so with one corner both come from it. Files go to
-# the stage's folder, with a prefix where a stage reports twice.
+# the stage's folder, with a prefix where a stage reports twice. A session with the shift mode adds
+# that mode's worst setup and hold over its corners, and each corner's.
 proc report_stage {stage {prefix ""}} {
     global build
-    set corners [lmap scene [sta::scenes] { $scene name }]
+    set shift [has_mode shift]
+    set corners [expr {$shift ? [mode_corners func] : [lmap scene [sta::scenes] { $scene name }]}]
     set setup_corner [lindex $corners 0]
     set hold_corner [lindex $corners end]
     set block [ord::get_db_block]
@@ -133,24 +178,30 @@ proc report_stage {stage {prefix ""}} {
         setup_corner $setup_corner \
         hold_wns_ps [format %.1f [scene_slack $hold_corner min]] \
         hold_tns_ps [format %.0f [scene_tns $hold_corner min]] \
-        hold_corner $hold_corner \
-        cells $cells \
-        cell_area_um2 [format %.1f $area] \
-        slvt_pct [format %.1f [slvt_percent]]]
+        hold_corner $hold_corner]
+    if {$shift} {
+        foreach {side check} {max setup min hold} {
+            lassign [mode_worst shift $side] slack worst_scene
+            set tns [tcl::mathfunc::min {*}[lmap scene [mode_corners shift] { scene_tns $scene $side }]]
+            dict set figures shift_${check}_wns_ps [format %.1f $slack]
+            dict set figures shift_${check}_tns_ps [format %.0f $tns]
+            dict set figures shift_${check}_corner [regsub {^shift_} $worst_scene ""]
+            foreach scene [mode_corners shift] {
+                dict set figures [regsub {^shift_} $scene shift_${check}_]_ps [format %.1f [scene_slack $scene $side]]
+            }
+        }
+    }
+    dict set figures cells $cells
+    dict set figures cell_area_um2 [format %.1f $area]
+    dict set figures slvt_pct [format %.1f [slvt_percent]]
 
     set out [open $build/$stage/${prefix}figures.txt w]
     dict for {key value} $figures { puts $out "$key $value" }
     close $out
     puts "figures: $figures"
 
-    set rpt $build/$stage/${prefix}timing.rpt
-    report_worst_slack -max > $rpt
-    report_tns -max >> $rpt
-    report_worst_slack -min >> $rpt
-    report_tns -min >> $rpt
-    report_checks -path_delay max -group_path_count 5 >> $rpt
-    report_checks -path_delay min -group_path_count 5 >> $rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt
+    write_timing_report $build/$stage/${prefix}timing.rpt $corners
+    if {$shift} { write_timing_report $build/$stage/${prefix}shift_timing.rpt [mode_corners shift] }
     report_design_area > $build/$stage/${prefix}area.rpt
 }
 

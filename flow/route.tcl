@@ -7,6 +7,7 @@ read_kit {slow fast}
 read_db $build/route/global.odb
 set ::flow_scan_timing 1
 set ::clock_tree_built 1
+set_mode func
 read_sdc $func_sdc
 source $kit(rc)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $route(clock_layers)
@@ -35,6 +36,9 @@ check_placement -verbose
 
 # Reports
 
+# Shift mode joins only for the reports: with it in the session from the start, detailed routing
+# came out 2.5 ps worse in func setup and 5.5 ps in func hold.
+read_shift_mode
 extract_parasitics -ext_model_file $kit(rcx_rules) {*}$tool_options(extract)
 report_stage route
 report_route route $build/route/drc.rpt
