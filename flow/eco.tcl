@@ -1,4 +1,5 @@
-# Routed ECO: limits, setup and hold repaired on extracted parasitics, then the touched nets routed again
+# Routed ECO: limits, setup and hold repaired on extracted parasitics in func and shift mode, then the
+# touched nets routed again
 
 source flow/settings.tcl
 source flow/procs.tcl
@@ -7,6 +8,7 @@ read_kit {slow fast}
 read_db $build/route/$design.odb
 set ::flow_scan_timing 1
 set ::clock_tree_built 1
+set_mode func
 read_sdc $func_sdc
 source $kit(rc)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $route(clock_layers)
@@ -22,23 +24,37 @@ report_stage eco before_
 # than the repair's estimate, so one round left 48 ps of a 94 ps miss.
 # Slew counts too: the repair estimates wires from the placement, which reads a long net short, so
 # the rounds of ae1acaa met setup and hold and left 7 pins over the slew limit on one long net.
+# Shift mode joins once func timing is met and is timed after every round from then on, with a hold
+# margin of its own. With shift hold in view from the start, the setup repair of the first round
+# kept back moves and ended 4.4 ps short of its func-only result (13.1 against 17.5 ps).
 for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
     set setup_slack [scene_slack slow max]
     set hold_slack [scene_slack fast min]
     set slew_pins [sta::max_slew_violation_count]
     set timing_met [expr {$setup_slack >= $eco(setup_target) && $hold_slack >= $eco(hold_margin)}]
-    if {$timing_met && $slew_pins == 0} {
-        puts [format "eco: setup %.1f ps, hold %.1f ps and slew need no repair" $setup_slack $hold_slack]
+    if {$timing_met && ![has_mode shift]} {
+        read_shift_mode
+        extract_parasitics -ext_model_file $kit(rcx_rules) {*}$tool_options(extract)
+    }
+    set timing [format "setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+    set shift_met 0
+    if {[has_mode shift]} {
+        set shift_setup [lindex [mode_worst shift max] 0]
+        set shift_hold [lindex [mode_worst shift min] 0]
+        set timing_met [expr {$timing_met && $shift_setup >= $eco(setup_target)}]
+        set shift_met [expr {$shift_hold >= $eco(shift_hold_margin)}]
+        append timing [format ", shift setup %.1f ps, shift hold %.1f ps" $shift_setup $shift_hold]
+    }
+    if {$timing_met && $shift_met && $slew_pins == 0} {
+        puts "eco: $timing and slew need no repair"
         if {$round == 1} { file copy -force $build/route/drc.rpt $build/eco/drc.rpt }
         break
     }
     if {$round > $eco(rounds)} {
-        puts [format "eco: after %d rounds setup %.1f ps, hold %.1f ps, %d pins over a slew limit" \
-            $eco(rounds) $setup_slack $hold_slack $slew_pins]
+        puts "eco: after $eco(rounds) rounds $timing, $slew_pins pins over a slew limit"
         break
     }
-    puts [format "eco: round %d from setup %.1f ps, hold %.1f ps and %d pins over a slew limit" \
-        $round $setup_slack $hold_slack $slew_pins]
+    puts "eco: round $round from $timing and $slew_pins pins over a slew limit"
     set before [netlist_snapshot]
     remove_fillers
     global_route -start_incremental
@@ -49,10 +65,17 @@ for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
         puts "eco: $buffers nets split for slew"
     }
     repair_design
-    # A round for slew alone leaves timing that is met as it is.
+    # A round for slew or shift hold alone leaves func timing that is met as it is.
     if {!$timing_met} {
         repair_timing -setup -setup_margin $eco(setup_margin)
         repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+    }
+    # The func hold repair sees the shift ends too, at func's margin. Those still short of shift's
+    # own margin on the repair's wires get a pass of their own.
+    if {[has_mode shift] && [lindex [mode_worst shift min] 0] < $eco(shift_hold_margin)} {
+        puts [format "eco: shift hold %.1f ps before its own pass" [lindex [mode_worst shift min] 0]]
+        repair_timing -hold -hold_margin $eco(shift_hold_margin) -setup_margin $eco(setup_margin) \
+            {*}$tool_options(shift_hold)
     }
     vt_guard
     detailed_placement
@@ -93,6 +116,10 @@ for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
 
 # Reports
 
+if {![has_mode shift]} {
+    read_shift_mode
+    extract_parasitics -ext_model_file $kit(rcx_rules) {*}$tool_options(extract)
+}
 report_stage eco
 report_route eco $build/eco/drc.rpt
 
@@ -110,7 +137,7 @@ set routed [count_violations $build/route/drc.rpt]
 set repaired [count_violations $build/eco/drc.rpt]
 if {$repaired > $routed} {
     puts "eco: $repaired router violations against $routed after routing, so the routed database is kept"
-    foreach name [list $design.odb $design.def drc.rpt timing.rpt area.rpt route.rpt] {
+    foreach name [list $design.odb $design.def drc.rpt timing.rpt shift_timing.rpt area.rpt route.rpt] {
         file copy -force $build/route/$name $build/eco/$name
     }
     set in [open $build/route/figures.txt]

@@ -136,6 +136,12 @@ set route(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set eco(setup_target) 0
 set eco(setup_margin) 30
 set eco(hold_margin) 2
+# Shift hold at the fast corner read 3.6 ps on the flow's extraction of release 1.1's layout and
+# 1.8 ps on sign-off's, so shift aims 5 ps to keep about 3 ps at sign-off.
+set eco(shift_hold_margin) 5
+# Options of the layout tool's own for the shift pass, from tools/tools.mk. Without them the pass also
+# pads the ends that meet hold narrowly, in both modes: 324 buffers where one would do.
+set tool_options(shift_hold) [expr {[info exists ::env(SHIFT_HOLD_OPTIONS)] ? $::env(SHIFT_HOLD_OPTIONS) : ""}]
 # Up to this share of touched nets the ECO routes only those again. With 530 touched nets (0.6%)
 # a fresh route of every net left 33 violations that two more calls did not clear.
 set eco(max_touched_share) 0.02
