@@ -1,46 +1,77 @@
 #!/usr/bin/env python3
-"""Fail on negative slack or router violations of a flow stage that signoff/pending doesn't list."""
+"""Fail on negative slack or router violations of a flow stage that tb/pending doesn't list."""
 import argparse
+import fnmatch
 import sys
 
-# figure, bound, pending key prefix that may list a miss
+# Figure, what it measures, bound, and the check and item of a pending row that may list a miss.
+# A row NAME:CHECK lists every item of its check, and NAME:CHECK:ITEM the items that ITEM matches,
+# whole or up to a colon (slack:shift lists both shift figures, slack:*:hold both hold figures).
 RULES = [
-    ("setup_wns_ps", 0.0, "slack"),
-    ("hold_wns_ps", 0.0, "slack"),
-    ("router_violations", 0.0, "routing"),
+    ("setup_wns_ps", "func setup", 0.0, "slack", "func:setup"),
+    ("hold_wns_ps", "func hold", 0.0, "slack", "func:hold"),
+    ("shift_setup_wns_ps", "shift setup", 0.0, "slack", "shift:setup"),
+    ("shift_hold_wns_ps", "shift hold", 0.0, "slack", "shift:hold"),
+    ("router_violations", "router violations", 0.0, "routing", ""),
 ]
+
+
+def fail(message):
+    print(f"FAIL gate: {message}")
+    sys.exit(1)
 
 
 def read_figures(path):
     figures = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 2:
-                sys.exit(f"FAIL gate: {path}:{number}: cannot read '{line.strip()}'")
-            figures[words[0]] = words[1]
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2:
+            fail(f"{path}:{number}: cannot read '{line.strip()}'")
+        figures[words[0]] = words[1]
     return figures
 
 
+# Rows of the design as (key, check, item pattern or None). Rows with other keys are the project's own.
 def read_pending(path, design):
-    keys = []
-    with open(path) as handle:
-        for line in handle:
-            text = line.strip()
-            if not text or text.startswith("#"):
-                continue
-            key = text.split()[0]
-            if key.startswith(design + ":"):
-                keys.append(key[len(design) + 1:])
-    return keys
+    rows = []
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        fail(f"cannot read the pending list {path}: {error.strerror}")
+    for line in lines:
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        parts = text.split()[0].split(":", 2)
+        if len(parts) < 2 or not fnmatch.fnmatchcase(design, parts[0]):
+            continue
+        rows.append((text.split()[0], parts[1], parts[2] if len(parts) == 3 else None))
+    return rows
+
+
+def lists(row, check, item):
+    _, row_check, pattern = row
+    if row_check != check:
+        return False
+    if pattern is None:
+        return True
+    fields = item.split(":")
+    heads = [":".join(fields[:count]) for count in range(1, len(fields) + 1)]
+    return any(fnmatch.fnmatchcase(head, pattern) for head in heads)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("figures", nargs="+")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--design", default="waterfall_bsid")
     parser.add_argument("--require", nargs="*", default=[])
     args = parser.parse_args()
@@ -54,18 +85,25 @@ def main():
             if name not in figures:
                 print(f"FAIL gate: {stage}: no figure {name} in {path}")
                 failed = True
-        for name, bound, check in RULES:
+        for name, label, bound, check, item in RULES:
             if name not in figures:
                 continue
-            value = float(figures[name])
+            try:
+                value = float(figures[name])
+            except ValueError:
+                print(f"FAIL gate: {stage}: {label} ({name}) is '{figures[name]}', not a number")
+                failed = True
+                continue
             negative = value < bound if name.endswith("_ps") else value > bound
             if not negative:
                 continue
-            listed = [key for key in pending if key == check or key.startswith(check + ":")]
+            key = f"{check}:{item}" if item else check
+            listed = [row for row in pending if lists(row, check, item)]
             if listed:
-                print(f"OPEN gate: {stage}: {name} {value:g}, listed as {args.design}:{listed[0]}")
+                print(f"OPEN gate: {stage}: {label} {value:g} ({name}), listed as {listed[0][0]}")
             else:
-                print(f"FAIL gate: {stage}: {name} {value:g}, not listed in {args.pending}")
+                print(f"FAIL gate: {stage}: {label} {value:g} ({name}), {args.design}:{key} "
+                      f"not listed in {args.pending}")
                 failed = True
     if failed:
         sys.exit(1)
