@@ -120,12 +120,12 @@ $(GLOBAL_ROUTE_STAMP): $(CTS_STAMP) FORCE
 ROUTE_STAMP := $(BUILD)/route/stamp
 route: $(ROUTE_STAMP)
 $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
-	$(call stage,route,$(GLOBAL_ROUTE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/route.tcl,$(PNR_RUN) flow/route.tcl)
+	$(call stage,route,$(GLOBAL_ROUTE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl,$(PNR_RUN) flow/route.tcl)
 
 ECO_STAMP := $(BUILD)/eco/stamp
 eco: $(ECO_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP) FORCE
-	$(call stage,eco,$(ROUTE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) flow/eco.tcl,$(PNR_RUN) flow/eco.tcl)
+	$(call stage,eco,$(ROUTE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl,$(PNR_RUN) flow/eco.tcl)
 
 # Final views: one session for the layout, netlists and parasitics, then one for each corner's
 # timing view.
@@ -383,12 +383,18 @@ ci-function:
 	    --out $(BUILD)/signoff/ci-function
 	$(MAKE) --no-print-directory check-saturation check-saturation-bad
 
+GATE_FIGURES := setup_wns_ps hold_wns_ps shift_setup_wns_ps shift_hold_wns_ps router_violations
 ci-flow: $(FINAL_STAMP) $(CAPTURE_STAMP)
-	$(PYTHON) scripts/pending_gate.py $(BUILD)/eco/figures.txt \
-	    --require setup_wns_ps hold_wns_ps router_violations
+	$(PYTHON) scripts/pending_gate.py $(BUILD)/eco/figures.txt --require $(GATE_FIGURES)
 	@if $(PYTHON) scripts/pending_gate.py tests/cases/gate_bad_figures.txt --pending /dev/null \
 	    > $(BUILD)/gate_bad.log 2>&1; then cat $(BUILD)/gate_bad.log; \
 	    echo "gate: the bad figures passed"; exit 1; else echo "gate: bad figures failed as expected"; fi
+	@if $(PYTHON) scripts/pending_gate.py tests/cases/gate_bad_shift_figures.txt --pending /dev/null \
+	    --require $(GATE_FIGURES) > $(BUILD)/gate_bad_shift.log 2>&1; then cat $(BUILD)/gate_bad_shift.log; \
+	    echo "gate: the bad shift figures passed"; exit 1; fi
+	@grep -q "^FAIL gate: .*shift hold" $(BUILD)/gate_bad_shift.log || { cat $(BUILD)/gate_bad_shift.log; \
+	    echo "gate: the bad shift figures did not fail on shift hold"; exit 1; }
+	@echo "gate: bad shift figures failed on shift hold as expected"
 
 ci-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/ci-early

@@ -77,6 +77,9 @@ for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
         repair_timing -hold -hold_margin $eco(shift_hold_margin) -setup_margin $eco(setup_margin) \
             {*}$tool_options(shift_hold)
     }
+    # Setup repair removes buffers, an input port's own among them, and every input port must keep
+    # one.
+    buffer_ports -inputs
     vt_guard
     detailed_placement
     check_placement -verbose
