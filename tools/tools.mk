@@ -17,6 +17,9 @@ PNR_VERSION = $(shell laypnr -version 2>/dev/null | head -1)
 # -for_timing, which only warns.
 export CTS_OPTIONS = -max_skew 30 -no_gate_clones
 export EXTRACT_OPTIONS = -for_timing
+# Its hold repair also pads ends that meet hold narrowly, in every mode: -hold_missed_only keeps the
+# routed ECO's shift pass to the ends that miss its margin (one buffer where 324 were added without).
+export SHIFT_HOLD_OPTIONS = -hold_missed_only
 
 # Pictures: laypnr draws none, so OpenROAD renders the DEF off screen.
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
