@@ -286,16 +286,13 @@ registers, one beside each macro block. A commit writes the five macros of the
 target bank from its block's staging register in one cycle.
 
 The counters sit behind the coarse gate ``u_count_clock_gate``, whose enable is
-any registered event. Synthesis gives them no further gate: each counter's own
-enable is a hold multiplexer on its D inputs. In revision 2 (ECO 1, see the
-interface, Control registers) a read clears a counter in the cycle in which
-``control_regs`` captures its value (``read_pending``), decoded from
-``read_address_q``, so the clear needs no new register. Every gate in front of
-a counter must open for that clear, or a read in a cycle with no event clears
-nothing and the next read returns the same events again. The ECO therefore
-gives ``u_count_clock_gate`` new enable logic, keeps its test enable on
-``scan_en`` and adds no register and no gate, so the scan chains and the clock
-tree keep their cells.
+any registered event or a counter read. Synthesis gives them no further gate:
+each counter's own enable is a hold multiplexer on its D inputs. A read clears a
+counter in the cycle in which ``control_regs`` captures its value
+(``read_pending``), decoded from ``read_address_q``, so the clear needs no new
+register. Every gate in front of a counter must open for that clear, or a read
+in a cycle with no event clears nothing and the next read returns the same
+events again.
 
 Clocks, resets and modes
 ------------------------
@@ -514,6 +511,14 @@ clock's flops to the other's). Both ends of every chain are gated by
 clock gates take ``scan_en`` as their test enable. The reset synchronizers stay
 out of the chains.
 
+Shift mode is timed at SS and FF after the clock tree, after detailed routing
+and after every round of the routed ECO stage, on the same wires as func. Its
+hold is repaired after the tree to 10 ps and again in the routed ECO to 5 ps,
+so that the thin paths from ``scan_in`` into the first flop of each chain keep
+a few picoseconds at sign-off, whose extraction reads them about 2 ps lower than
+the flow's. CI's gate fails on negative shift slack of the routed ECO as it does
+on func slack.
+
 RTL freeze
 ----------
 
@@ -525,31 +530,21 @@ The sign-off of the layout of commit a2050d4 put 51 mV (7.28%) at the residual
 slices, most of it the Liberty power of their ungated clock pins, so the
 residual buffer's macro clocks are gated since (see Clock structure and the run
 records). Any later RTL change also needs a reason from a report, a review or a
-failing test. The outline stays the one that 62% starting utilization gave for
-the frozen RTL, as given under Floorplan: die 355.914 x 180.090 um (64,097 um2).
+failing test. Two followed. The counters saturate and clear on read (asked for
+as ECO 1 on the released layout, and in the RTL since), and REPLACE-C-SID
+results are RFC 9800 encodings (the interface's own example failed against the
+RFC: a REPLACE-CSID endpoint read the next C-SIDs as its argument and found no
+SRH). The outline stays the one that 62% starting utilization gave for the
+frozen RTL, as given under Floorplan: die 355.914 x 180.090 um (64,097 um2).
 
 ECO 1
 -----
 
-ECO 1 is a stage on the routed database of release 1.1 (``make eco1``, then
-``eco1-final`` and ``eco1-gds``). The patch in ``eco/`` applies to a copy of the
-sources, which is synthesized with the release's script and settings. A
-register pin belongs to the patch when the logic ahead of it differs between
-the released and the patched synthesis; the two netlists are structured
-differently throughout, so this is decided by proof on each data and enable pin
-of ``control_regs``, with registers, ports and ties as the inputs. That gives
-355 pins: the D pins of the 352 counter flops, of ``read_data[1:0]`` (the ``ID``
-value) and the enable of ``u_count_clock_gate``. Their cones in the patched
-netlist come to 1,683 cells, and the ECO's ceiling of added cells is 1.5 times
-that, 2,524, which leaves room for the buffers and hold cells of the repair.
-
-The cones are copied in with new names, each input taken from the nearest
-buffered copy of its register's output. The rewired pins leave the released
-cones without loads, and logic with no load is swept back from there. New cells
-start at the mean place of what they connect to and are legalized with every
-start cell held, so they fill the sites that the swept cells and the fill left.
-Before routing, the new logic is repaired on estimated wires, when its cells
-can still be sized and moved; after routing, further rounds on extracted wires
-mend what is left. Start cells are never sized or moved, and only the nets
-whose pins changed are routed again. The figures of the layout are in the run
-record of ECO 1.
+Release 1.2 added the saturating counters as ECO 1, a scripted stage on the
+routed database of release 1.1 that copied the changed registers' cones into
+the layout and routed only the nets that changed. The counters are in the RTL
+now, so the layout is built from the sources and the ECO is no longer part of
+the build. Its patch, stage scripts and configuration stay in the tree
+(``eco/``, ``flow/eco1.mk``, ``flow/eco1.tcl``, ``scripts/eco_patch.py``,
+``signoff/waterfall_bsid_eco1.toml``) and run at commit be91fa6, the release
+commit of release 1.2. The run records of ECO 1 give its figures.
