@@ -287,7 +287,7 @@ IDLE_RUN := $(BUILD)/signoff/idle
 drop-map-idle: $(GDS_STAMP)
 	@mkdir -p $(dir $(IDLE_CONFIG))
 	$(PYTHON) scripts/idle_config.py $(SIGNOFF_CONFIG) --test idle --from-figure idle_from_ns \
-	    --to-figure idle_to_ns > $(IDLE_CONFIG)
+	    --to-figure idle_to_ns --out $(IDLE_CONFIG)
 	signoff run $(IDLE_CONFIG) --only power,ir --out $(IDLE_RUN) || \
 	    echo "drop-map-idle: the idle analysis did not pass; its currents are read as they stand"
 	$(PYTHON) scripts/drop_map.py --run $(IDLE_RUN) --kit $(KIT_DIR)/kit.json --sources $(SOURCES_CONFIG) \
