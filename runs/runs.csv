@@ -60,3 +60,13 @@ handoff-rel-c216609,2026-12-24,c216609,2,hand-off views,,,,,,61139,86359,64097,m
 release-be91fa6,2026-12-24,be91fa6,2,sign-off,32.3,0,1.9,0,0,61233,86650,64097,release 1.2: make signoff with --release from a clean checkout beside the locked limits; release 1.1 configuration SIGNOFF PASS (29 checks; lock and record passed; final DEF 61de369589b4) and ECO 1 configuration SIGNOFF PASS (30 checks; frozen 6 of 6; goals; record; ECO DEF fb161a05b0f3); every recorded figure equal to signoff-16049a0 and eco1-signoff-9acf52c; every own check on both passed; figures in this row are ECO 1's; 13649 s
 handoff-eco1-be91fa6,2026-12-24,be91fa6,2,hand-off views,,,,,,61233,86650,64097,make handoff-eco1 on the build of release-be91fa6: 28 files in 375 s; consistency passed (27960 checks; 3 out_valid hold checks 4.6 ps pessimistic and explained); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460002; files equal to handoff-eco1-9acf52c but the GDS (build dates)
 handoff-be91fa6,2026-12-24,be91fa6,2,hand-off views,,,,,,61139,86359,64097,make handoff of release 1.1 after handoff-eco1-be91fa6 on the same build: 28 files in 376 s; consistency passed (27960 checks; 3 explained); files equal to handoff-5363d5b but the GDS (build dates)
+rep-6e1b0ef-gr,2026-12-25,6e1b0ef,2,global route,-110.4,-2526,-10.2,0,,60822,89392,64097,REPLACE-C-SID encoding and the counters in the RTL: worst paths capture_units to pack in the builder with 68 ps of clock skew against them; before repair -390.8 ps
+rep-6e1b0ef-eco,2026-12-25,6e1b0ef,2,eco,24.9,0,8.5,0,0,60822,89546,64097,routed ECO of the same build: func met; shift not yet timed after the tree
+work1-6e1b0ef,2026-12-25,6e1b0ef,2,sign-off (partial),,,,,,60428,89546,64097,signoff --only timing and layout groups on the working layout: slack 36 of 36; electrical failed port_buffers on scan_in[7] (the clock-tree stage's setup repair removed its buffer among 2426); stopped before its audits ended
+rep-52a1652-eco,2026-12-25,52a1652,2,eco,30.2,0,9.6,0,0,60822,91265,64097,every port buffered again after the setup repairs: 813 output buffers added in each of two stages; withdrawn
+rep-afa6f85-eco,2026-12-25,afa6f85,2,eco,30.0,0,9.0,0,0,60822,89489,64097,input ports alone buffered again: one buffer (scan_in[7])
+shift-bb19097-route,2026-12-25,bb19097,2,detailed route,-107.1,,6.9,0,0,61139,86359,64097,release 1.1's RTL with shift timed after routing: shift hold +3.6 ps at FF and +23.7 at SS on the flow's extraction; shift setup +626.9 ps
+shift-7e880bf-eco,2026-12-25,7e880bf,2,eco,17.5,0,9.9,0,0,61139,86683,64097,routed ECO with a shift hold pass to 5 ps: shift hold +9.9 ps at FF; 324 buffers and 52 resized cells (the repair also padded ends that met hold narrowly)
+shift-missed-only-eco,2026-12-25,b7b386d,2,eco,17.5,0,8.9,0,0,61139,,64097,the same with the shift pass on missed ends only: one buffer; shift hold +8.6 ps at FF
+signoff-4ee4567,2026-12-25,4ee4567,2,sign-off,38.4,0,7.0,0,0,60794,89497,64097,make signoff with --record from a clean checkout: SIGNOFF PASS (28 checks; lock passed); every own check passed; 3537 s with the flow; route stage shift hold -7.7 ps at FF mended by the ECO's shift pass (+5.4 flow)
+handoff-4ee4567,2026-12-25,20887d3,2,hand-off views,,,,,,60794,89497,64097,make handoff-sdc then make handoff on the build of signoff-4ee4567: 28 files in 157 s; consistency passed (27960 checks; none beyond 3 ps); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460003
