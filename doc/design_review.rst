@@ -325,7 +325,9 @@ gave RC-1 and RC-2.
      - The interface defines a list's capacity once in C-SID lists (28, 24
        and 20, or 12, 12 and 8 C-SIDs) and says that the joined list's bound
        is apart from it.
-     - the ``drops`` run's ``BAD_POLICY`` cases at each capacity
+     - ``BAD_POLICY`` in the ``drops`` run at ``B`` = 2 for both flavors (13
+       and 25 C-SIDs), and the random runs' rows written over their capacity
+       at every flavor and ``B``
 
 Results
 -------
@@ -444,3 +446,14 @@ check) and in the four-state simulator.
      - the reset sweep across a counter read passes on the patched RTL and
        fails on revision 1
      - eco1-signoff-9acf52c bench
+   * - RC-1
+     - the model's own testbench passes 41 worked examples of both flavors;
+       ``stitch`` checks the interface's REPLACE-C-SID example field by field
+       and counts results of 1 to 4 containers at each ``B``, 13 C-SIDs
+       forwarded and 14 dropped; the example fails on the RTL before the
+       change ("containers is 1, expected 2"); all twelve bench runs pass
+     - signoff-4ee4567 bench
+   * - RC-2
+     - ``drops`` and both ``random`` runs pass, every row over its capacity
+       dropping with ``BAD_POLICY``
+     - signoff-4ee4567 bench
