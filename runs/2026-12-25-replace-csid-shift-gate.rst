@@ -1,5 +1,5 @@
 REPLACE-C-SID encoding and shift-mode gate: new layout, SIGNOFF PASS
-===================================================================
+====================================================================
 
 Two faults of release 1.2 needed the RTL and the flow to change, so the block
 was laid out again from the sources and signed off once for both.
