@@ -94,9 +94,9 @@ request is accepted until two ``axi_clk`` edges after the core leaves reset.
 
 An AXI reset alone leaves the datapath running and the registers as they are.
 A request in progress is abandoned without a response, so the interconnect
-must reset with the block or give up that transaction, and new requests are
-accepted two ``axi_clk`` edges after ``axi_rst_n`` rises. The edges are given
-in full in the waterfall-bsid interface, Resets.
+must reset with the block or give up that transaction. The waterfall-bsid
+interface (Resets) gives the edges at which the control port leaves reset and
+takes its first new request.
 
 Port budgets
 ------------
@@ -405,9 +405,8 @@ VSS at the clock leaf buffer ``clkbuf_leaf_0__024977_`` (x = 195.5 um, y =
 pair half-way between the core pairs, and over the channel between the two
 residual columns an M5 pair every 1.08 um (waterfall-bsid specification,
 Power grid). ``make drop-map`` draws the drop map of a sign-off run with the
-feed points and their currents. The map committed as
-``runs/ir_drop_after.png`` is that of run signoff-16049a0, the layout of
-release 1.1 on the same grid and feed points.
+feed points and their currents. The map of signoff-4ee4567 is
+``runs/ir_drop_4ee4567.png``.
 
 Scan
 ----

@@ -28,7 +28,8 @@ shift slack that ``tb/pending`` does not list. The gate is seen to fail on
 showed why: after detailed routing shift hold read -7.7 ps at FF on a chain
 link in the builder (``capture_units[165]`` to ``capture_units[96]``, scan_clk
 72 ps later at the capture flop), the ECO's func repair left it at -2.9 ps, and
-the shift pass took it to +5.4 ps (sign-off +7.0 ps).
+the shift pass took it to +5.4 ps. Sign-off's worst shift hold is +7.0 ps at FF,
+at the port ``in_header[537]``.
 
 The counters of ECO 1 (saturating, cleared on read) moved into the RTL, ``ID``
 reads 0x57460003, and ECO 1's stages left the build.
