@@ -70,4 +70,4 @@ shift-7e880bf-eco,2026-12-25,7e880bf,2,eco,17.5,0,9.9,0,0,61139,86683,64097,rout
 shift-missed-only-eco,2026-12-25,b7b386d,2,eco,17.5,0,8.9,0,0,61139,,64097,the same with the shift pass on missed ends only: one buffer; shift hold +8.6 ps at FF
 signoff-4ee4567,2026-12-25,4ee4567,2,sign-off,38.4,0,7.0,0,0,60794,89497,64097,make signoff with --record from a clean checkout: SIGNOFF PASS (28 checks; lock passed); every own check passed; 3537 s with the flow; route stage shift hold -7.7 ps at FF mended by the ECO's shift pass (+5.4 flow)
 handoff-4ee4567,2026-12-25,20887d3,2,hand-off views,,,,,,60794,89497,64097,make handoff-sdc then make handoff on the build of signoff-4ee4567: 28 files in 157 s; consistency passed (27960 checks; none beyond 3 ps); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460003
-idle-4ee4567,2026-12-25,14a76ce,2,sign-off power and ir,,,,,,60794,89497,64097,make drop-map-idle on the build of signoff-4ee4567: 64.9 mW at the bench's idle window with full-rate macro figures; drop 1.10% and 1.12%; 92.7 mA a net
+idle-4ee4567,2026-12-25,a7f7890,2,sign-off power and ir,,,,,,60794,89497,64097,make drop-map-idle on the build of signoff-4ee4567: 64.9 mW at the bench's idle window with full-rate macro figures; drop 1.10% and 1.12%; 92.7 mA a net
