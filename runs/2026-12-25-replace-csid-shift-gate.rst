@@ -146,5 +146,10 @@ Not run or open
   with Segments Left one past Last Entry. It was not compared here with the
   RFC's text, an outside implementation or a packet capture.
 - ``--release`` was not run on this layout, and no release was made of it.
+- The floorplan places the pins along their edges from the synthesized
+  netlist, so the pins keep their edges, layers and counts but not their
+  places: the east edge's span is y 24.8 to 178.7 um against 25.4 to 178.3 um
+  in release 1.1 and 1.2. The abstract is therefore a new one (LEF
+  536103779194f7f8 in handoff-4ee4567).
 - The SRAM macros still have typical views only, so timing through them and
   their power are estimates.
