@@ -265,13 +265,15 @@ units after the last C-SID are zero. ``C = max(1, ceil(U / P))``.
 REPLACE-C-SID: container 0 holds the block in units 0 to ``B-1``, the first
 C-SID in units ``B`` and ``B+1``, and zero in the rest, so its argument, the C-SID
 index, is 0. Every further container is a REPLACE-CSID container in packed
-format, with C-SIDs alone and no block. C-SID ``k`` of the joined list (counted
-from 0, ``k`` of 1 or more) goes to container ``1 + (k-1) / 4`` at units
-``2 * ((k-1) % 4)`` and ``2 * ((k-1) % 4) + 1``. The first C-SID that an
-endpoint takes from a container therefore stands in its most significant 32
-bits (C-SID index 3 in the RFC's numbering, which counts from the least
-significant end), and the C-SIDs after the last one are zero.
-``C = 1 + ceil((n - 1) / 4)``.
+format, with C-SIDs alone and no block. RFC 9800 numbers the four 32-bit
+positions of a packed container by C-SID index from the most significant end
+(index 0 in units 0 and 1, index 3 in units 6 and 7), and an endpoint takes
+index 3 first, then 2, 1 and 0. C-SID ``k`` of the joined list (counted from 0,
+``k`` of 1 or more) therefore goes to container ``1 + (k-1) / 4`` at index
+``3 - (k-1) % 4``, which is units ``6 - 2 * ((k-1) % 4)`` and
+``7 - 2 * ((k-1) % 4)``. A container that is not full holds its C-SIDs in the
+least significant positions and zero in the most significant ones, and the
+zero C-SID ends the list for the endpoint. ``C = 1 + ceil((n - 1) / 4)``.
 
 ``C`` over 4 drops the header with ``OVERFLOW``. The joined list therefore holds
 at most ``4 * P`` units with NEXT-C-SID and 13 C-SIDs (26 units) with
@@ -299,11 +301,15 @@ policy container holds three:
   ``fcbb:bb00:0001:0002:0001:0003:0001:0004``. The residual list is empty.
 - The joined list has three C-SIDs, so ``C = 2``. The destination address is
   ``fcbb:bb00:0001:0002::`` and the SRH's one entry is the packed container
-  ``0001:0003:0001:0004::``, with Segments Left 1, Last Entry 0 and Hdr Ext Len
-  2.
+  ``::0001:0004:0001:0003``, with Segments Left 1, Last Entry 0 and Hdr Ext Len
+  2. The endpoint at ``0001:0002`` sets Segments Left to 0 and the index to 3,
+  and takes ``0001:0003`` from bits 31:0 of the entry. The endpoint at
+  ``0001:0003`` takes ``0001:0004`` at index 2, and the endpoint at
+  ``0001:0004`` finds zero at index 1 with Segments Left 0, so it is the last
+  segment.
 - Six C-SIDs ``0001:0002`` to ``0001:0007`` give ``C = 3``:
-  ``fcbb:bb00:0001:0002::``, then ``0001:0003:0001:0004:0001:0005:0001:0006``
-  and ``0001:0007::``.
+  ``fcbb:bb00:0001:0002::``, then ``0001:0006:0001:0005:0001:0004:0001:0003``
+  and ``::0001:0007``.
 
 Drop reasons
 ------------
