@@ -283,14 +283,16 @@ to EC-4.
 Review of the REPLACE-C-SID encoding
 ------------------------------------
 
-REPLACE-C-SID results now leave the block as RFC 9800 encodings (see the
+REPLACE-C-SID results leave the block as RFC 9800 encodings (see the
 interface, Joining). One reviewer who had no part in the change read the
 interface, the specification's lane and builder sections and the changed RTL,
 and walked packets of 1, 2, 5, 6, 9 and 13 C-SIDs with ``B`` = 1, 2 and 3
-through the RFC's endpoint processing. Every endpoint got the right next
-C-SID, and the packing, container count, descriptor fields, dropped headers,
-NEXT-C-SID results and the ``OVERFLOW`` bound in the lanes held. The review
-gave RC-1 and RC-2.
+through the RFC's endpoint processing. The container count, descriptor fields,
+dropped headers, NEXT-C-SID results and the ``OVERFLOW`` bound in the lanes
+held, and the review gave RC-1 and RC-2. The walk read the C-SID index of a
+packed container from the least significant end, which the RFC does not do, so
+it passed containers whose C-SIDs stood in reverse position. That fault is
+RC-3.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +330,20 @@ gave RC-1 and RC-2.
      - ``BAD_POLICY`` in the ``drops`` run at ``B`` = 2 for both flavors (13
        and 25 C-SIDs), and the random runs' rows written over their capacity
        at every flavor and ``B``
+   * - RC-3
+     - Policy 0x010 of the interface's example (three C-SIDs behind
+       fcbb:bb00) gave SRH entry 0 = ``0001:0003:0001:0004::``. The endpoint
+       at ``0001:0002`` sets the C-SID index to 3 and takes bits 31:0 of the
+       entry, which are zero, so the packet never reaches ``0001:0003``. A full
+       container is walked last C-SID first. The model and the worked examples
+       had the same positions, so the bench passed.
+     - serious
+     - Packed C-SID ``k`` goes to index ``3 - (k-1) % 4`` of its container in
+       the builder, the model and the worked examples, and the interface
+       states the positions.
+     - an RFC 9800 endpoint walk of every REPLACE-C-SID result in ``stitch``
+       (1 to 13 C-SIDs at each ``B``) and in the random runs; the interface's
+       example typed into ``stitch``
 
 Results
 -------

@@ -264,7 +264,9 @@ encodes the list by its flavor. A NEXT-C-SID list gets the block back at the
 head of each container (``max(1, ceil(fill / P))`` containers). A
 REPLACE-C-SID list gets the block and its first C-SID in the destination and
 its other C-SIDs in packed SRH containers of four, with no block
-(``1 + ceil((fill - 2) / 8)`` containers), as RFC 9800 gives. The lanes check
+(``1 + ceil((fill - 2) / 8)`` containers), as RFC 9800 gives. The first C-SID
+of a packed container goes to its least significant 32 bits (C-SID index 3),
+because a REPLACE-CSID endpoint takes index 3 first. The lanes check
 ``OVERFLOW`` against those four containers, so the REPLACE-C-SID bound (26
 units) is larger than a stored list's. The builder then fills in the SRH fields
 and the outer header and registers the descriptor. Only the output register
@@ -530,11 +532,12 @@ The sign-off of the layout of commit a2050d4 put 51 mV (7.28%) at the residual
 slices, most of it the Liberty power of their ungated clock pins, so the
 residual buffer's macro clocks are gated since (see Clock structure and the run
 records). Any later RTL change also needs a reason from a report, a review or a
-failing test. Two followed. The counters saturate and clear on read (asked for
-as ECO 1 on the released layout, and in the RTL since), and REPLACE-C-SID
+failing test. Three followed. The counters saturate and clear on read (asked
+for as ECO 1 on the released layout, and in the RTL since). REPLACE-C-SID
 results are RFC 9800 encodings (the interface's own example failed against the
 RFC: a REPLACE-CSID endpoint read the next C-SIDs as its argument and found no
-SRH). The outline stays the one that 62% starting utilization gave for the
+SRH). Their packed containers hold the C-SIDs at the RFC's C-SID indexes (an
+endpoint walking the interface's example took a zero C-SID from the SRH). The outline stays the one that 62% starting utilization gave for the
 frozen RTL, as given under Floorplan: die 355.914 x 180.090 um (64,097 um2).
 
 ECO 1
