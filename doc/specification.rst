@@ -513,6 +513,13 @@ clock's flops to the other's). Both ends of every chain are gated by
 clock gates take ``scan_en`` as their test enable. The reset synchronizers stay
 out of the chains.
 
+``scan_en`` reaches the scan flops and clock gates through a buffer tree that
+is built from their placed positions, with leaf buffers that drive at most 24
+pins within 40 um of half perimeter. The clock tree builder then moves many
+clock gates towards their registers, some over 100 um, so after the tree each
+gate whose leaf lies beyond 40 um takes ``scan_en`` from the nearest leaf
+instead. Left on its old leaf, one such net broke the slew limit at SS.
+
 Shift mode is timed at SS and FF after the clock tree, after detailed routing
 and after every round of the routed ECO stage, on the same wires as func. Its
 hold is repaired after the tree to 10 ps and again in the routed ECO to 5 ps,

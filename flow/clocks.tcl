@@ -202,6 +202,51 @@ proc macro_gate_sinks {gate_name} {
     return $sinks
 }
 
+# Scan enables of moved clock gates
+
+# The tree builder moves clock gates towards their registers, and a gate keeps the scan enable leaf
+# of its old place, up to 115 um away. A gate whose SE driver now lies beyond the leaves' span goes
+# to the nearest leaf buffer, or the long net breaks the slew limit.
+proc move_scan_enables {} {
+    global scan
+    set block [ord::get_db_block]
+    set span [expr {round($scan(enable_span) * [$block getDbUnitsPerMicron])}]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match scan_enable_0_*_buffer [$inst getName]]} { lappend leaves $inst }
+    }
+    if {![llength $leaves]} { error "no scan enable leaf buffer" }
+    set moved 0
+    foreach gate [$block getInsts] {
+        if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+        set enable [$gate findITerm SE]
+        if {[$enable getNet] eq "NULL"} continue
+        lassign [$gate getLocation] x y
+        set driver_distance 0
+        foreach iterm [[$enable getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+            set driver_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        }
+        if {$driver_distance <= $span} continue
+        set best ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set leaf_net [[$best findITerm Y] getNet]
+        if {[$enable getNet] eq $leaf_net} continue
+        $enable disconnect
+        $enable connect $leaf_net
+        incr moved
+    }
+    puts "cts: $moved clock gates take scan_en from the nearest leaf"
+}
+
 proc lift_macro_gate {gate_name gate_cell target} {
     set block [ord::get_db_block]
     set gate [$block findInst $gate_name]

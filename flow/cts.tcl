@@ -54,6 +54,7 @@ foreach entry $macro_clocks {
 estimate_parasitics -placement
 set target [clock_mean $cts(reference_clock) [[lindex [sta::scenes] 0] name]]
 foreach gate_name [macro_gates] { lift_macro_gate $gate_name $cts(macro_gate) $target }
+move_scan_enables
 detailed_placement
 puts "cts: [llength $macro_clocks] macros on buffers of their register trees"
 estimate_parasitics -placement
