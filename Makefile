@@ -125,7 +125,7 @@ $(ROUTE_STAMP): $(GLOBAL_ROUTE_STAMP) FORCE
 ECO_STAMP := $(BUILD)/eco/stamp
 eco: $(ECO_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP) FORCE
-	$(call stage,eco,$(ROUTE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl,$(PNR_RUN) flow/eco.tcl)
+	$(call stage,eco,$(ROUTE_STAMP) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/eco.tcl,$(PNR_RUN) flow/eco.tcl)
 
 # Final views: one session for the layout, netlists and parasitics, then one for each corner's
 # timing view.

@@ -521,12 +521,16 @@ gate whose leaf lies beyond 40 um takes ``scan_en`` from the nearest leaf
 instead. Left on its old leaf, one such net broke the slew limit at SS.
 
 Shift mode is timed at SS and FF after the clock tree, after detailed routing
-and after every round of the routed ECO stage, on the same wires as func. Its
-hold is repaired after the tree to 10 ps and again in the routed ECO to 5 ps,
-so that the thin paths from ``scan_in`` into the first flop of each chain keep
-a few picoseconds at sign-off, whose extraction reads them about 2 ps lower than
-the flow's. CI's gate fails on negative shift slack of the routed ECO as it does
-on func slack.
+and after every round of the routed ECO stage, on the same wires as func, and
+the routed ECO times capture mode beside it. Each scan mode reads its
+constraints once for each corner, the fast corner first, so that its port
+budgets at FF take the same reference register as sign-off. Shift hold is
+repaired after the tree to 10 ps, and the routed ECO repairs the hold of both
+scan modes to 8 ps. The thin paths from ``scan_in`` into the first flop of each
+chain then keep a few picoseconds at sign-off, which has read them up to 5 ps
+lower than the flow. CI's gate fails on negative shift slack of the routed ECO
+as it does on func slack, and the capture check fails on negative capture
+slack.
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
-# Routed ECO: limits, setup and hold repaired on extracted parasitics in func and shift mode, then the
-# touched nets routed again
+# Routed ECO: limits, setup and hold repaired on extracted parasitics in func and the scan modes, then
+# the touched nets routed again
 
 source flow/settings.tcl
 source flow/procs.tcl
@@ -24,28 +24,34 @@ report_stage eco before_
 # than the repair's estimate, so one round left 48 ps of a 94 ps miss.
 # Slew counts too: the repair estimates wires from the placement, which reads a long net short, so
 # the rounds of ae1acaa met setup and hold and left 7 pins over the slew limit on one long net.
-# Shift mode joins once func timing is met and is timed after every round from then on, with a hold
-# margin of its own. With shift hold in view from the start, the setup repair of the first round
-# kept back moves and ended 4.4 ps short of its func-only result (13.1 against 17.5 ps).
+# The scan modes, shift and capture, join once func timing is met and are timed after every round
+# from then on, with a hold margin of their own. With shift hold in view from the start, the setup
+# repair of the first round kept back moves and ended 4.4 ps short of its func-only result (13.1
+# against 17.5 ps). Capture hold is a target of its own: with shift alone repaired, the paths from
+# scan_in into the first flop of a chain kept 0.7 ps in capture at FF, and -1.8 ps on sign-off's
+# parasitics.
 for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
     set setup_slack [scene_slack slow max]
     set hold_slack [scene_slack fast min]
     set slew_pins [sta::max_slew_violation_count]
     set timing_met [expr {$setup_slack >= $eco(setup_target) && $hold_slack >= $eco(hold_margin)}]
     if {$timing_met && ![has_mode shift]} {
-        read_shift_mode
+        read_scan_modes {shift capture}
         extract_parasitics -ext_model_file $kit(rcx_rules) {*}$tool_options(extract)
     }
     set timing [format "setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-    set shift_met 0
+    set scan_met 0
     if {[has_mode shift]} {
-        set shift_setup [lindex [mode_worst shift max] 0]
-        set shift_hold [lindex [mode_worst shift min] 0]
-        set timing_met [expr {$timing_met && $shift_setup >= $eco(setup_target)}]
-        set shift_met [expr {$shift_hold >= $eco(shift_hold_margin)}]
-        append timing [format ", shift setup %.1f ps, shift hold %.1f ps" $shift_setup $shift_hold]
+        set scan_met 1
+        foreach mode {shift capture} {
+            set mode_setup [lindex [mode_worst $mode max] 0]
+            set mode_hold [lindex [mode_worst $mode min] 0]
+            set timing_met [expr {$timing_met && $mode_setup >= $eco(setup_target)}]
+            set scan_met [expr {$scan_met && $mode_hold >= $eco(scan_hold_margin)}]
+            append timing [format ", %s setup %.1f ps, %s hold %.1f ps" $mode $mode_setup $mode $mode_hold]
+        }
     }
-    if {$timing_met && $shift_met && $slew_pins == 0} {
+    if {$timing_met && $scan_met && $slew_pins == 0} {
         puts "eco: $timing and slew need no repair"
         if {$round == 1} { file copy -force $build/route/drc.rpt $build/eco/drc.rpt }
         break
@@ -70,12 +76,15 @@ for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
         repair_timing -setup -setup_margin $eco(setup_margin)
         repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
     }
-    # The func hold repair sees the shift ends too, at func's margin. Those still short of shift's
-    # own margin on the repair's wires get a pass of their own.
-    if {[has_mode shift] && [lindex [mode_worst shift min] 0] < $eco(shift_hold_margin)} {
-        puts [format "eco: shift hold %.1f ps before its own pass" [lindex [mode_worst shift min] 0]]
-        repair_timing -hold -hold_margin $eco(shift_hold_margin) -setup_margin $eco(setup_margin) \
-            {*}$tool_options(shift_hold)
+    # The func hold repair sees the scan modes' ends too, at func's margin. Those still short of
+    # the scan modes' own margin on the repair's wires get a pass of their own.
+    if {[has_mode shift]} {
+        set scan_hold [expr {min([lindex [mode_worst shift min] 0], [lindex [mode_worst capture min] 0])}]
+        if {$scan_hold < $eco(scan_hold_margin)} {
+            puts [format "eco: scan mode hold %.1f ps before its own pass" $scan_hold]
+            repair_timing -hold -hold_margin $eco(scan_hold_margin) -setup_margin $eco(setup_margin) \
+                {*}$tool_options(shift_hold)
+        }
     }
     # Setup repair removes buffers, an input port's own among them, and every input port must keep
     # one.
@@ -120,7 +129,7 @@ for {set round 1} {$round <= $eco(rounds) + 1} {incr round} {
 # Reports
 
 if {![has_mode shift]} {
-    read_shift_mode
+    read_scan_modes {shift capture}
     extract_parasitics -ext_model_file $kit(rcx_rules) {*}$tool_options(extract)
 }
 report_stage eco

@@ -110,25 +110,38 @@ proc scene_tns {corner side} {
     return [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]}]
 }
 
-# Scan shift as a second mode beside func, with a scene at each of the session's corners. The
-# session must have named its own mode func (set_mode func before read_sdc).
-proc read_shift_mode {} {
-    global kit shift_sdc
-    set corners [mode_corners func]
-    set_mode shift
-    foreach corner $corners {
-        define_scene shift_$corner -mode shift -liberty [concat $kit(libs_$corner) $kit(macro_libs)]
+# Scan modes (shift, capture) beside func, each in a mode of its own at each of the session's
+# corners (shift_fast and so on), as sign-off reads them one corner at a time. The session must have
+# named its own mode func (set_mode func before read_sdc).
+# The hold corner, the last, reads first. The port budgets take the register nearest the mean clock
+# arrival at every corner whose scenes already have the clock, and at FF that must be the register
+# that sign-off takes. Read after the slow corner, FF's reference came 7 ps later on the scan_in
+# paths, which hid their capture hold miss.
+proc read_scan_modes {modes} {
+    global kit
+    foreach corner [lreverse [mode_corners func]] {
+        foreach mode $modes {
+            set_mode ${mode}_$corner
+            define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [concat $kit(libs_$corner) $kit(macro_libs)]
+            read_sdc -mode ${mode}_$corner [set ::${mode}_sdc]
+        }
     }
-    read_sdc -mode shift $shift_sdc
     set_mode func
 }
 
 proc has_mode {mode} {
-    return [expr {$mode in [lmap item [get_modes] { get_name $item }]}]
+    return [expr {[llength [mode_corners $mode]] > 0}]
 }
 
+# The scenes of a mode, or of its modes a corner
 proc mode_corners {mode} {
-    return [lmap scene [get_scenes -modes $mode] { get_name $scene }]
+    set scenes {}
+    foreach item [get_modes] {
+        set name [get_name $item]
+        if {$name ne $mode && ![string match ${mode}_* $name]} continue
+        lappend scenes {*}[lmap scene [get_scenes -modes $name] { get_name $scene }]
+    }
+    return $scenes
 }
 
 # {slack scene} of the worst scene of a mode
@@ -154,12 +167,12 @@ proc write_timing_report {file corners} {
 }
 
 # Setup at the first corner, hold at the last, so with one corner both come from it. Files go to
-# the stage's folder, with a prefix where a stage reports twice. A session with the shift mode adds
-# that mode's worst setup and hold over its corners, and each corner's.
+# the stage's folder, with a prefix where a stage reports twice. A session with scan modes adds each
+# mode's worst setup and hold over its corners, and each corner's.
 proc report_stage {stage {prefix ""}} {
     global build
-    set shift [has_mode shift]
-    set corners [expr {$shift ? [mode_corners func] : [lmap scene [sta::scenes] { $scene name }]}]
+    set scan_modes [lmap mode {shift capture} { if {[has_mode $mode]} { set mode } else { continue } }]
+    set corners [expr {[llength $scan_modes] ? [mode_corners func] : [lmap scene [sta::scenes] { $scene name }]}]
     set setup_corner [lindex $corners 0]
     set hold_corner [lindex $corners end]
     set block [ord::get_db_block]
@@ -179,15 +192,15 @@ proc report_stage {stage {prefix ""}} {
         hold_wns_ps [format %.1f [scene_slack $hold_corner min]] \
         hold_tns_ps [format %.0f [scene_tns $hold_corner min]] \
         hold_corner $hold_corner]
-    if {$shift} {
+    foreach mode $scan_modes {
         foreach {side check} {max setup min hold} {
-            lassign [mode_worst shift $side] slack worst_scene
-            set tns [tcl::mathfunc::min {*}[lmap scene [mode_corners shift] { scene_tns $scene $side }]]
-            dict set figures shift_${check}_wns_ps [format %.1f $slack]
-            dict set figures shift_${check}_tns_ps [format %.0f $tns]
-            dict set figures shift_${check}_corner [regsub {^shift_} $worst_scene ""]
-            foreach scene [mode_corners shift] {
-                dict set figures [regsub {^shift_} $scene shift_${check}_]_ps [format %.1f [scene_slack $scene $side]]
+            lassign [mode_worst $mode $side] slack worst_scene
+            set tns [tcl::mathfunc::min {*}[lmap scene [mode_corners $mode] { scene_tns $scene $side }]]
+            dict set figures ${mode}_${check}_wns_ps [format %.1f $slack]
+            dict set figures ${mode}_${check}_tns_ps [format %.0f $tns]
+            dict set figures ${mode}_${check}_corner [regsub "^${mode}_" $worst_scene ""]
+            foreach scene [mode_corners $mode] {
+                dict set figures [regsub "^${mode}_" $scene ${mode}_${check}_]_ps [format %.1f [scene_slack $scene $side]]
             }
         }
     }
@@ -201,7 +214,9 @@ proc report_stage {stage {prefix ""}} {
     puts "figures: $figures"
 
     write_timing_report $build/$stage/${prefix}timing.rpt $corners
-    if {$shift} { write_timing_report $build/$stage/${prefix}shift_timing.rpt [mode_corners shift] }
+    foreach mode $scan_modes {
+        write_timing_report $build/$stage/${prefix}${mode}_timing.rpt [mode_corners $mode]
+    }
     report_design_area > $build/$stage/${prefix}area.rpt
 }
 

@@ -38,7 +38,7 @@ check_placement -verbose
 
 # Shift mode joins only for the reports: with it in the session from the start, detailed routing
 # came out 2.5 ps worse in func setup and 5.5 ps in func hold.
-read_shift_mode
+read_scan_modes shift
 extract_parasitics -ext_model_file $kit(rcx_rules) {*}$tool_options(extract)
 report_stage route
 report_route route $build/route/drc.rpt

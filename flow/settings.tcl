@@ -136,11 +136,12 @@ set route(fill_cells) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set eco(setup_target) 0
 set eco(setup_margin) 30
 set eco(hold_margin) 2
-# Shift hold at the fast corner read 3.6 ps on the flow's extraction of release 1.1's layout and
-# 1.8 ps on sign-off's, so shift aims 5 ps to keep about 3 ps at sign-off.
-set eco(shift_hold_margin) 5
-# Options of the layout tool's own for the shift pass, from tools/tools.mk. Without them the pass also
-# pads the ends that meet hold narrowly, in both modes: 324 buffers where one would do.
+# Scan mode hold at the fast corner read up to 5 ps lower at sign-off than in the flow (capture 0.7
+# against -1.8 ps from scan_in[10], sign-off's shift 2.6 ps on the same path), so the scan modes aim
+# 8 ps to keep about 3 ps at sign-off.
+set eco(scan_hold_margin) 8
+# Options of the layout tool's own for the scan mode pass, from tools/tools.mk. Without them the pass
+# also pads the ends that meet hold narrowly, in every mode: 324 buffers where one would do.
 set tool_options(shift_hold) [expr {[info exists ::env(SHIFT_HOLD_OPTIONS)] ? $::env(SHIFT_HOLD_OPTIONS) : ""}]
 # Up to this share of touched nets the ECO routes only those again. With 530 touched nets (0.6%)
 # a fresh route of every net left 33 violations that two more calls did not clear.
