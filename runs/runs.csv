@@ -71,3 +71,10 @@ shift-missed-only-eco,2026-12-25,b7b386d,2,eco,17.5,0,8.9,0,0,61139,,64097,the s
 signoff-4ee4567,2026-12-25,4ee4567,2,sign-off,38.4,0,7.0,0,0,60794,89497,64097,make signoff with --record from a clean checkout: SIGNOFF PASS (28 checks; lock passed); every own check passed; 3537 s with the flow; route stage shift hold -7.7 ps at FF mended by the ECO's shift pass (+5.4 flow)
 handoff-4ee4567,2026-12-25,20887d3,2,hand-off views,,,,,,60794,89497,64097,make handoff-sdc then make handoff on the build of signoff-4ee4567: 28 files in 157 s; consistency passed (27960 checks; none beyond 3 ps); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460003
 idle-4ee4567,2026-12-25,a7f7890,2,sign-off power and ir,,,,,,60794,89497,64097,make drop-map-idle on the build of signoff-4ee4567: 64.9 mW at the bench's idle window with full-rate macro figures; drop 1.10% and 1.12%; 92.7 mA a net
+rep-457e092-eco,2026-12-25,457e092,2,eco,20.8,0,7.1,0,0,61052,,64097,packed C-SID positions mended: four ECO rounds of net splitting left eco_slew_buf38261/A over the slew limit (388 ps on the flow's extraction); shift hold +7.1 ps at FF
+work-457e092,2026-12-25,457e092,2,sign-off (partial),35.8,0,5.1,,,61052,,64097,signoff --only slack and electrical: slack 36 of 36; electrical failed slew at eco_slew_buf38261/A (0.3681 ns at SS; limit 0.32) on the scan enable of clockgate$_753 which the tree builder had moved 115 um
+rep-fda6419-eco,2026-12-25,fda6419,2,eco,30.1,0,8.5,0,0,61052,86269,64097,clock gates moved by the tree builder take scan_en from the nearest leaf (184 gates): detailed route -7.8 ps setup and one ECO round; shift hold +7.6 ps at FF
+work-fda6419,2026-12-25,fda6419,2,sign-off (partial),39.6,0,2.6,,,61052,86269,64097,signoff --only slack and electrical: both pass; worst hold +2.6 ps in shift at FF from scan_in[10]
+signoff-a091a3f,2026-12-25,a091a3f,2,sign-off,39.6,0,2.6,0,0,61052,86269,64097,make signoff with --record from a clean checkout: SIGNOFF PASS (28 checks) but the own capture check on sign-off's parasitics failed (hold -1.8 ps at FF from scan_in[10]; +0.7 ps on the flow's); 3049 s with the flow; not taken
+rep-76230ca-eco,2026-12-25,76230ca,2,eco,30.1,0,8.5,0,0,61052,86273,64097,capture mode joins the ECO and each scan mode reads its SDC per corner with FF first: scan mode hold at FF 0.7 ps before the pass and 8.5 after (8 nets touched)
+work-76230ca,2026-12-25,76230ca,2,sign-off (partial),39.6,0,8.1,,,61052,86273,64097,signoff --only slack and electrical: both pass; capture on sign-off's parasitics setup +599.1 and +646.7 ps and hold +22.5 and +6.4 ps at SS and FF (own check run by hand)
