@@ -10,20 +10,20 @@ waterfall_bsid,bench_lanes,2
 waterfall_bsid,bench_read_response_edges,8
 waterfall_bsid,bench_steady_from_ns,4550.2
 waterfall_bsid,bench_steady_to_ns,5654.2
-waterfall_bsid,cell_area_um2,15089.1
+waterfall_bsid,cell_area_um2,14838.3
 waterfall_bsid,core_area_um2,61799.7
 waterfall_bsid,die_area_um2,64096.6
 waterfall_bsid,excepted_endpoints,8
 waterfall_bsid,exceptions,8
-waterfall_bsid,hold_slack_ns,0.007044
+waterfall_bsid,hold_slack_ns,0.008137
 waterfall_bsid,max_delays_ns,0.68966
 waterfall_bsid,period_ns,0.68966
-waterfall_bsid,power_mw,194.948
-waterfall_bsid,setup_slack_ns,0.038428
-waterfall_bsid,synth_cells,60794
+waterfall_bsid,power_mw,195.354
+waterfall_bsid,setup_slack_ns,0.039596
+waterfall_bsid,synth_cells,61052
 waterfall_bsid,throughput_ratio,1
 waterfall_bsid,timed_endpoints,98091
-waterfall_bsid,wire_length_um,1.4215e+06
+waterfall_bsid,wire_length_um,1.42381e+06
 waterfall_bsid_eco1,bench_chain_step_cycles,4
 waterfall_bsid_eco1,bench_clear_cycles,258
 waterfall_bsid_eco1,bench_commit_response_edges,10
