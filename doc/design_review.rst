@@ -463,13 +463,22 @@ check) and in the four-state simulator.
        fails on revision 1
      - eco1-signoff-9acf52c bench
    * - RC-1
-     - the model's own testbench passes 41 worked examples of both flavors;
+     - the model's own testbench passes 42 worked examples of both flavors;
        ``stitch`` checks the interface's REPLACE-C-SID example field by field
        and counts results of 1 to 4 containers at each ``B``, 13 C-SIDs
        forwarded and 14 dropped; the example fails on the RTL before the
-       change ("containers is 1, expected 2"); all twelve bench runs pass
-     - signoff-4ee4567 bench
+       encoding change ("containers is 1, expected 2"); all twelve bench runs
+       pass
+     - signoff-e20fbcf bench
    * - RC-2
      - ``drops`` and both ``random`` runs pass, every row over its capacity
        dropping with ``BAD_POLICY``
-     - signoff-4ee4567 bench
+     - signoff-e20fbcf bench
+   * - RC-3
+     - ``stitch`` walks 39 joined lists (1 to 13 C-SIDs at ``B`` = 1, 2 and
+       3) and every run walks each forwarded REPLACE-C-SID result; on the
+       builder before the change ``stitch`` fails with "REPLACE-C-SID walk,
+       B=1, 2 C-SIDs: endpoint 1 took 00000000 at Segments Left 0, index 3,
+       expected c1020201", and both ``random`` runs, ``reset_core`` and
+       ``reset_both`` fail too; all twelve runs pass on the current RTL
+     - signoff-e20fbcf bench
