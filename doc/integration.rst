@@ -1,7 +1,7 @@
 waterfall-bsid integration notes
 ================================
 
-waterfall-bsid is one flat block of 89,497 placed cells and 28 SRAM macros on
+waterfall-bsid is one flat block of 86,273 placed cells and 28 SRAM macros on
 the seven-metal ASAP7 stack (M8 and M9 removed), closed at 1.45 GHz on a die of
 355.914 x 180.090 um. The chip places eight copies, one per ingress pipeline.
 These notes are for the owner of the level above and give what the block
@@ -9,16 +9,16 @@ needs from its surroundings and what it was checked for. The ports, formats,
 registers and resets are specified in the waterfall-bsid interface document.
 
 Every figure names the run that gave it. The layout is that of commit
-4ee4567, built from the sources and signed off from a clean checkout in run
-signoff-4ee4567. Its hand-off views come from the same build (run
-handoff-4ee4567), and the idle analysis from the same layout (run
-idle-4ee4567). The run table is ``runs/runs.csv``. This layout has not been
+e20fbcf, built from the sources and signed off from a clean checkout in run
+signoff-e20fbcf. Its hand-off views come from the same build (run
+handoff-e20fbcf), and the idle analysis from the same layout (run
+idle-e20fbcf). The run table is ``runs/runs.csv``. This layout has not been
 released, and the releases with their records and views are listed in the
 project README, Releases.
 
 .. image:: ../runs/waterfall_bsid_floorplan.png
    :width: 900
-   :alt: floorplan of the layout of 4ee4567 (run signoff-4ee4567): residual
+   :alt: floorplan of the layout of e20fbcf (run signoff-e20fbcf): residual
          slices R0 to R3 and R4 to R7 in two columns at the west edge, banks 0 and 1 and banks 2 and 3 in two macro blocks,
          lanes between the descriptor macros, builder and control registers in
          the east strip, pins on the west, east and north edges
@@ -32,15 +32,15 @@ Clocks
    * - clock
      - period
      - source
-     - insertion delay at SS after the clock tree, min / mean / max (signoff-4ee4567, clock-tree stage)
+     - insertion delay at SS after the clock tree, min / mean / max (signoff-e20fbcf, clock-tree stage)
    * - ``core_clk``
      - 689.66 ps
      - port, the reference of every budget below
-     - 287.7 / 306.6 / 351.3 ps (190.6 / 202.5 / 248.3 ps at FF)
+     - 287.0 / 300.6 / 328.1 ps (185.4 / 197.9 / 220.8 ps at FF)
    * - ``axi_clk``
      - 1379.32 ps
      - port, ``core_clk`` divided by two in the chip's clock divider
-     - 313.4 / 313.9 / 316.0 ps (205.1 / 206.5 / 207.8 ps at FF)
+     - 301.1 / 301.4 / 301.9 ps (199.3 / 199.7 / 200.3 ps at FF)
    * - ``scan_clk``
      - 5 ns
      - port, used only with ``scan_mode`` = 1
@@ -78,7 +78,7 @@ Resets
 
 Both resets are asynchronous at the pins. Each pin reaches only a two-flop
 synchronizer on its own clock, and the wire to it is held to one ``core_clk``
-period (met with 644.1 ps to spare at SS, signoff-4ee4567). Both clocks must
+period (met with 599.2 ps to spare at SS, signoff-e20fbcf). Both clocks must
 run during a reset, and metastability can add one edge to the counts above.
 
 A core reset alone drops ``in_ready`` two ``core_clk`` edges after the pin
@@ -103,7 +103,7 @@ Port budgets
 
 Each budget is the delay outside the block, counted from the clock edge at the
 block's own registers (the register nearest the mean insertion delay of the
-tree). The margins are the worst slack of signoff-4ee4567 on paths from or to
+tree). The margins are the worst slack of signoff-e20fbcf on paths from or to
 the ports of each interface. For inputs they are taken over the endpoints
 whose worst path starts at one of those ports.
 
@@ -120,31 +120,31 @@ whose worst path starts at one of those ports.
      - ``in_valid``, ``in_header`` in, ``in_ready`` out
      - ``core_clk``
      - 300 / 0 ps
-     - +49.9 / +104.6 ps
-     - +9.7 / +85.9 ps
+     - +39.6 / +79.7 ps
+     - +15.5 / +93.1 ps
    * - descriptor (east)
      - ``out_ready`` in, ``out_valid``, ``out_desc`` out
      - ``core_clk``
      - 345 / 0 ps
-     - +40.1 / +63.3 ps
-     - +20.8 / +58.9 ps
+     - +40.9 / +65.0 ps
+     - +26.6 / +55.0 ps
    * - AXI4-Lite (north)
      - ``s_axi_*``
      - ``axi_clk``
      - 690 / 0 ps
-     - +130.9 / +297.3 ps
-     - +7.3 / +12.3 ps
+     - +97.8 / +332.6 ps
+     - +8.1 / +13.7 ps
    * - scan shift (every edge)
      - every port in ``shift`` mode
      - ``scan_clk``
      - 2 / 0 ns
-     - +2,472.6 / +2,366.2 ps
-     - +7.0 / +53.6 ps
+     - +2,440.9 / +2,393.5 ps
+     - +10.3 / +54.4 ps
    * - resets (north)
      - ``core_rst_n``, ``axi_rst_n``
      - none
      - asynchronous
-     - +644.1 ps to the synchronizers
+     - +599.2 ps to the synchronizers
      - not timed
 
 The intake budget assumes that the parser abuts the west edge with its
@@ -153,24 +153,27 @@ is across a routing channel. The AXI budget gives the interconnect half the
 ``axi_clk`` period. Every input is assumed driven by a BUFx2_ASAP7_75t_R and
 every output loaded with 4 fF.
 
-Because the budgets count from the block's mean insertion delay (306.6 ps for
-``core_clk`` at SS after the clock tree, signoff-4ee4567), a neighbour's clock
+Because the budgets count from the block's mean insertion delay (300.6 ps for
+``core_clk`` at SS after the clock tree, signoff-e20fbcf), a neighbour's clock
 must reach its own registers at the same time, or the difference comes out of
 the budget. The minimum delays are 0 ps, so a neighbour clocked earlier than
-the block takes its skew out of the hold margins above, which are smallest on
-``s_axi_wdata`` (+7.3 ps) and ``in_header`` (+9.7 ps). The setup margin of
-``out_ready`` at SS (+40.1 ps, into the builder's output fields) is close to
-the worst setup path of the whole block (+38.4 ps, from bank 0 into the policy
-fetch), so the rewrite engine must drive ``out_ready`` within its 345 ps and
-the parser ``in_header`` (+49.9 ps) within its 300 ps. In shift mode the
-smallest hold margin is at ``in_header[537]`` (+7.0 ps at FF), which is also
-the worst hold of the block.
+the block takes its skew out of the hold margins above, which in functional
+mode are smallest on ``s_axi_wdata`` (+8.1 ps) and ``in_header`` (+15.5 ps).
+The worst setup path of the whole block (+39.6 ps at SS) starts at a port. It
+runs from ``in_valid`` into the enable of the intake's clock gate, and the
+setup margin of ``out_ready`` (+40.9 ps, into the builder's output fields) is
+close to it. The parser must therefore drive ``in_valid`` and ``in_header``
+(+48.4 ps) within its 300 ps, and the rewrite engine ``out_ready`` within its
+345 ps. In shift mode the smallest hold margin
+is at ``scan_in[1]`` (+10.3 ps at FF). In capture mode the same input has the
+smallest hold margin of the whole block, +6.4 ps at FF on sign-off's
+parasitics (see Scan).
 
 Pins
 ----
 
 The pins are placed at the floorplan, and the positions below are those of
-the final layout of signoff-4ee4567. Pin shapes are 0.084 x 0.024 um on M4 and
+the final layout of signoff-e20fbcf. Pin shapes are 0.084 x 0.024 um on M4 and
 0.024 x 0.084 um on M5. Coordinates are from the die's lower left corner.
 
 .. list-table::
@@ -190,25 +193,25 @@ the final layout of signoff-4ee4567. Pin shapes are 0.084 x 0.024 um on M4 and
      - ``out_valid``, ``out_ready``, ``out_desc[1023:0]``
      - 1,026
      - M4
-     - y 24.8 to 178.7 um
+     - y 15.4 to 178.1 um
    * - north
      - ``s_axi_*``
      - 114
      - M5
-     - x 162.3 to 205.1 um
+     - x 169.7 to 205.1 um
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
      - 34
      - M5
-     - x 150.8 to 183.5 um
+     - x 150.8 to 183.9 um
    * - north
      - ``core_clk``, ``axi_clk``, ``scan_clk``, ``core_rst_n``, ``axi_rst_n``
      - 5
      - M5
-     - x 182.1 to 182.9 um, inside the 10 um window at the centre of the edge
+     - x 182.5 to 182.9 um, inside the 10 um window at the centre of the edge
        (x 173.0 to 183.0 um)
 
-The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-4ee4567).
+The block draws nothing on M8, M9 or V7 to V9 (GDS scan of signoff-e20fbcf).
 The product has no M8 or M9, so signals and the grid share M1 to M7, and M7 is
 the top metal with no via above it. The supply pins of the abstract are squares
 of 0.544 um on the block's M7 straps at the feed points (see Power), and M1 to
@@ -220,8 +223,8 @@ Power
 -----
 
 At full load (the bench's ``workload`` test, power at TT and 0.7 V) one copy
-draws 194.9 mW, which is 278.5 mA on each net (signoff-4ee4567). The macros
-take 142.2 mW of it, with the specification's full-rate figures.
+draws 195.4 mW, which is 279.1 mA on each net (signoff-e20fbcf). The macros
+take 142.1 mW of it, with the specification's full-rate figures.
 
 The static drop was analysed with ideal supplies at 45 feed points a net on
 the M7 straps, one in each tile of a 9 x 5 grid. The first tile column runs
@@ -233,7 +236,7 @@ fourth columns aim at x = 85 and 125 um. The M7 strap pairs are 10.8 um apart,
 starting 7.6 um in from the core edge, so a pair lies over each residual
 column. The table gives the current that enters at each point, summed over
 the grid resistors that leave it, as ``make drop-map`` lists it for
-signoff-4ee4567. Each cell holds VDD / VSS in mA.
+signoff-e20fbcf. Each cell holds VDD / VSS in mA.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +248,14 @@ signoff-4ee4567. Each cell holds VDD / VSS in mA.
      - y 125.199
      - y 160.353
    * - 21.328, 20.560
-     - 5.4 / 5.6
-     - 8.4 / 7.2
-     - 10.2 / 10.5
-     - 10.0 / 10.4
-     - 6.0 / 5.6
+     - 5.8 / 5.9
+     - 8.4 / 7.3
+     - 10.1 / 10.4
+     - 9.9 / 10.3
+     - 6.1 / 5.7
    * - 42.896, 42.128
      - 6.8 / 7.0
-     - 8.6 / 7.8
+     - 8.7 / 7.9
      - 10.0 / 10.4
      - 9.7 / 10.5
      - 6.9 / 6.6
@@ -260,57 +263,57 @@ signoff-4ee4567. Each cell holds VDD / VSS in mA.
      - 7.1 / 7.0
      - 6.4 / 6.5
      - 7.1 / 6.7
-     - 6.2 / 6.5
+     - 6.3 / 6.6
      - 6.9 / 6.8
    * - 129.296, 128.528
-     - 7.1 / 7.1
+     - 7.0 / 7.0
      - 6.3 / 6.4
-     - 6.5 / 6.3
-     - 5.3 / 5.6
-     - 6.1 / 6.0
+     - 6.6 / 6.3
+     - 5.4 / 5.7
+     - 6.2 / 6.1
    * - 172.496, 171.728
-     - 7.2 / 7.1
-     - 6.0 / 6.1
-     - 6.0 / 5.7
-     - 4.9 / 5.2
-     - 4.9 / 4.9
+     - 6.2 / 6.2
+     - 5.9 / 6.0
+     - 6.3 / 6.0
+     - 5.3 / 5.6
+     - 5.7 / 5.5
    * - 215.696, 214.928
-     - 7.8 / 7.9
-     - 6.4 / 6.6
-     - 6.2 / 5.9
-     - 4.9 / 5.1
-     - 5.0 / 4.9
+     - 7.5 / 7.6
+     - 6.5 / 6.6
+     - 6.5 / 6.2
+     - 5.1 / 5.4
+     - 5.2 / 5.1
    * - 258.896, 258.128
-     - 6.4 / 6.4
-     - 5.7 / 5.8
-     - 5.8 / 5.5
+     - 6.2 / 6.2
+     - 5.6 / 5.6
+     - 5.7 / 5.5
      - 4.9 / 5.2
-     - 5.5 / 5.5
+     - 5.5 / 5.4
    * - 291.344, 290.576
-     - 5.9 / 5.9
-     - 5.3 / 5.4
-     - 5.4 / 5.2
-     - 4.7 / 5.0
+     - 5.7 / 5.7
+     - 5.2 / 5.3
+     - 5.3 / 5.1
+     - 4.6 / 4.9
      - 5.2 / 5.2
    * - 334.544, 333.776
-     - 4.5 / 4.6
-     - 4.4 / 4.5
-     - 3.0 / 2.9
+     - 5.0 / 5.1
+     - 4.0 / 4.1
+     - 2.7 / 2.6
      - 2.2 / 2.4
-     - 3.1 / 3.2
+     - 3.5 / 3.5
 
-The two columns over the residual buffer carry 5.4 to 10.5 mA a point, most
-of it in the middle three rows, against 2.2 to 7.9 mA at the others. The
-points sum to 278.5 mA on each net. For eight copies the chip must deliver
+The two columns over the residual buffer carry 5.7 to 10.5 mA a point, most
+of it in the middle three rows, against 2.2 to 7.6 mA at the others. The
+points sum to 279.1 mA on each net. For eight copies the chip must deliver
 about 2.23 A on each net at full load.
 
 At idle (the bench's ``idle`` test) sign-off's power and drop analyses of the
-same layout (``make drop-map-idle``, run idle-4ee4567) give 64.9 mW, or 92.7
+same layout (``make drop-map-idle``, run idle-e20fbcf) give 65.2 mW, or 93.1
 mA on each net. Of that, 59.2 mW is in the macros, because sign-off still
 charges every macro the specification's full-rate figure on top of its Liberty
-power, so the idle currents read high. The drop at idle is 7.7 mV (1.10%) on
-VDD at bank 0's list macro 2 (x = 72.2 um, y = 44.1 um) and 7.8 mV (1.12%) on
-VSS at bank 1's list macro 0 (x = 99.0 um, y = 44.1 um). The feed points are
+power, so the idle currents read high. The drop at idle is 8.8 mV (1.26%) on
+VDD and 8.6 mV (1.23%) on VSS, both at the clock leaf buffer
+``clkbuf_leaf_28__024241_`` (x = 82.2 um, y = 138.5 um). The feed points are
 the same, and each cell holds VDD / VSS in mA.
 
 .. list-table::
@@ -323,47 +326,47 @@ the same, and each cell holds VDD / VSS in mA.
      - y 125.199
      - y 160.353
    * - 21.328, 20.560
-     - 1.5 / 1.5
-     - 2.2 / 1.9
+     - 1.5 / 1.6
+     - 2.3 / 2.0
+     - 2.7 / 2.8
      - 2.6 / 2.7
-     - 2.6 / 2.7
-     - 1.3 / 1.2
+     - 1.4 / 1.3
    * - 42.896, 42.128
-     - 2.3 / 2.3
+     - 2.3 / 2.4
      - 2.8 / 2.5
-     - 3.2 / 3.2
-     - 3.0 / 3.2
-     - 2.1 / 2.0
+     - 3.2 / 3.3
+     - 3.0 / 3.3
+     - 2.2 / 2.2
    * - 86.096, 85.328
      - 3.0 / 3.0
      - 2.8 / 2.8
-     - 3.0 / 2.8
-     - 2.6 / 2.7
-     - 2.8 / 2.7
+     - 3.0 / 2.9
+     - 2.7 / 2.8
+     - 2.9 / 2.8
    * - 129.296, 128.528
      - 2.7 / 2.6
      - 2.4 / 2.4
-     - 2.4 / 2.3
-     - 1.8 / 1.9
+     - 2.3 / 2.2
+     - 1.7 / 1.9
      - 1.9 / 1.9
    * - 172.496, 171.728
      - 1.4 / 1.4
      - 1.2 / 1.3
-     - 1.2 / 1.1
+     - 1.2 / 1.2
      - 0.9 / 1.0
-     - 1.5 / 1.5
+     - 1.4 / 1.3
    * - 215.696, 214.928
      - 2.4 / 2.4
-     - 2.0 / 2.1
+     - 2.1 / 2.1
      - 1.8 / 1.7
-     - 1.3 / 1.4
-     - 2.0 / 2.0
+     - 1.3 / 1.3
+     - 1.9 / 1.8
    * - 258.896, 258.128
      - 2.7 / 2.7
      - 2.4 / 2.5
-     - 2.6 / 2.4
-     - 2.2 / 2.3
      - 2.5 / 2.4
+     - 2.2 / 2.3
+     - 2.4 / 2.4
    * - 291.344, 290.576
      - 2.5 / 2.5
      - 2.2 / 2.3
@@ -371,20 +374,20 @@ the same, and each cell holds VDD / VSS in mA.
      - 2.1 / 2.2
      - 2.3 / 2.3
    * - 334.544, 333.776
-     - 0.8 / 0.8
+     - 0.8 / 0.9
      - 0.8 / 0.9
      - 0.9 / 0.9
      - 0.8 / 0.8
-     - 0.8 / 0.8
+     - 0.9 / 0.9
 
-At idle the points carry 0.8 to 3.2 mA each. For eight idle copies the chip
+At idle the points carry 0.8 to 3.3 mA each. For eight idle copies the chip
 must deliver about 0.74 A on each net. The idle analysis passed its power and
 drop items.
 
 The project's idle power check, one of the own checks that ``make signoff``
-runs after sign-off (signoff-4ee4567), charges the macros their Liberty power
-only. It gives 8.1 mW at idle (standard cells and macros at TT), of which 4.5
-mW is in the standard cells and 3.6 mW in the macros, against 132.8 mW under
+runs after sign-off (signoff-e20fbcf), charges the macros their Liberty power
+only. It gives 8.3 mW at idle (standard cells and macros at TT), of which 4.7
+mW is in the standard cells and 3.6 mW in the macros, against 133.2 mW under
 the workload on the same basis. The macros then draw only their leakage,
 because every macro clock is gated off at idle.
 
@@ -397,16 +400,14 @@ supply. The drop of the chip's grid from its bumps to those points adds to the
 block's own and is the top level's to budget. A chip grid that reaches the
 straps elsewhere, or at fewer points, also changes the block's share.
 
-The block meets its own limit with about 0.2 point to spare. Run
-signoff-4ee4567 gives 19.2 mV (2.74%) on VDD at the clock leaf buffer
-``clkbuf_leaf_0__025034_`` (x = 187.8 um, y = 11.6 um) and 19.8 mV (2.83%) on
-VSS at the clock leaf buffer ``clkbuf_leaf_0__024977_`` (x = 195.5 um, y =
-13.0 um), both near the south edge. Over the rows the grid has a second M5
-pair half-way between the core pairs, and over the channel between the two
-residual columns an M5 pair every 1.08 um (waterfall-bsid specification,
-Power grid). ``make drop-map`` draws the drop map of a sign-off run with the
-feed points and their currents. The map of signoff-4ee4567 is
-``runs/ir_drop_4ee4567.png``.
+The block meets its own limit with about 0.1 point to spare. Run
+signoff-e20fbcf gives 19.4 mV (2.77%) on VDD and 20.1 mV (2.87%) on VSS, both
+at the clock buffer ``clkbuf_6_1__f__024241_`` (x = 64.3 um, y = 172.0 um),
+near the north edge. Over the rows the grid has a second M5 pair half-way
+between the core pairs, and over the channel between the two residual columns
+an M5 pair every 1.08 um (waterfall-bsid specification, Power grid). ``make drop-map`` draws the drop map of a sign-off run with the
+feed points and their currents. The map of signoff-e20fbcf is
+``runs/ir_drop_e20fbcf.png``.
 
 Scan
 ----
@@ -425,24 +426,24 @@ final netlist, and no scan DEF is written.
      - flops each
      - output against input
      - lockup latches
-   * - 0 to 5, 9, 10, 13 to 15
+   * - 0 to 2, 5, 7, 8, 11 to 15
      - 1,339
      - inverted
      - 1 in chain 0, where it passes from ``core_clk`` to ``axi_clk`` flops,
        and none in the others
-   * - 6 to 8, 11, 12
+   * - 3, 4, 6, 9, 10
      - 1,338
      - not inverted
      - none
 
-That is 21,419 flops (signoff-4ee4567). ASAP7's scan flops have only an
+That is 21,419 flops (signoff-e20fbcf). ASAP7's scan flops have only an
 inverted output, so a chain of odd length inverts. The lockup latch
-(a DLLx2_ASAP7_75t_SL in the final netlist of signoff-4ee4567) is clocked by
+(a DLLx3_ASAP7_75t_SL in the final netlist of signoff-e20fbcf) is clocked by
 the launching flop's clock and holds the data for half a cycle
 where the chain crosses from one tree to the other. The scan shift simulation
 of the project's checks shifts 64 bits through every chain of the final
 netlist with the lengths and polarities of the map, and passed on the layout
-of signoff-4ee4567.
+of signoff-e20fbcf.
 
 Both ends of every chain pass an AND with ``scan_mode``, so with
 ``scan_mode`` = 0 every ``scan_out`` is 0 and the ``scan_in`` pins are ignored,
@@ -450,9 +451,9 @@ and the scan ports need no functional budget. With ``scan_mode`` = 1 both
 clock roots select ``scan_clk`` and the synchronized resets are held inactive.
 ``scan_en`` = 1 then shifts the chains at up to 200 MHz. With ``scan_en`` = 0
 the flops capture their functional inputs on ``scan_clk``, and capture-mode
-timing was met at SS and FF in signoff-4ee4567 (setup +643.0 / +668.2 ps and
-hold +27.9 / +8.6 ps on the flow's parasitics, setup +644.1 / +668.3 ps and
-hold +27.5 / +7.0 ps on sign-off's). In functional operation
+timing was met at SS and FF in signoff-e20fbcf (setup +590.9 / +644.0 ps and
+hold +23.6 / +8.5 ps on the flow's parasitics, setup +599.1 / +646.7 ps and
+hold +22.5 / +6.4 ps on sign-off's). In functional operation
 ``scan_mode`` and ``scan_en`` must be held at 0.
 
 Clock gating
@@ -463,7 +464,7 @@ The block has 13 instantiated clock gates. Eleven gate the lanes, the banks
 control registers' source table and counters. The other two gate the residual
 buffer's register files, with ``rclk`` gated by the read enable and ``wclk``
 by the write enable (the intake's hand-off). Synthesis added 2,307 gates on
-register enables (signoff-4ee4567). Every gate is an ICG cell whose test
+register enables (signoff-e20fbcf). Every gate is an ICG cell whose test
 enable is ``scan_en``, the ``test_enable`` input of the ``clock_gate`` wrapper
 for the instantiated ones. In shift every gate is therefore transparent. In
 capture and in functional operation the gates follow their enables, which is
@@ -472,10 +473,10 @@ what the ``func`` and capture constraints time.
 The two residual gates clock only macros, so the clock-tree stage lifts them
 up the tree, to the net whose arrival brings the slices' clocks nearest the
 mean register arrival. Where the stage placed them, their macros are clocked
-at 313.4 ps (read) and 317.6 ps (write) against a mean register arrival of
-306.7 ps at SS (clock-tree stage of signoff-4ee4567). The lift leaves their
-enables less time. The write gate's enable meets setup at SS by +143.4 ps and
-the read gate's by +205.9 ps (signoff-4ee4567).
+at 313.6 ps (read) and 318.3 ps (write) against a mean register arrival of
+300.6 ps at SS (clock-tree stage of signoff-e20fbcf). The lift leaves their
+enables less time. The write gate's enable meets setup at SS by +196.7 ps and
+the read gate's by +157.9 ps (signoff-e20fbcf).
 
 At idle only the clock trunks, the gate enables, the AXI slave and the control
 registers toggle, and the residual slices' clocks stop with the rest.
@@ -483,10 +484,10 @@ registers toggle, and the residual slices' clocks stop with the rest.
 Checks and estimates
 --------------------
 
-Run signoff-4ee4567 checked the routed layout for timing with extracted
-parasitics at SS, TT and FF in ``func`` and ``shift`` (setup +38.4 ps at SS,
-hold +7.0 ps at FF), slew and capacitance (no pin over the limits, worst slew
-0.309 ns against 0.32 ns at SS), routing, DRC and LVS, equivalence of the final
+Run signoff-e20fbcf checked the routed layout for timing with extracted
+parasitics at SS, TT and FF in ``func`` and ``shift`` (setup +39.6 ps at SS,
+hold +8.1 ps at FF), slew and capacitance (no pin over the limits, worst slew
+0.312 ns against 0.32 ns at SS), routing, DRC and LVS, equivalence of the final
 netlist with the RTL, gate-level simulation, coverage, power and static drop.
 All 28 checks that apply passed, the comparison with the project's locked
 limits among them, and the verdict is SIGNOFF PASS. The project's own checks
@@ -500,9 +501,9 @@ Some figures are estimates, or were not checked at all.
 
 - The SRAM macros have typical timing views only, which the constraints derate
   by 10% at every corner. Every path to or from a macro pin at SS and FF is an
-  estimate. The worst of them are +16.5 ps of hold at FF, into the write data
-  of bank 0's list macro 0, and +83.1 ps of setup at SS, into the write data
-  of bank 3's descriptor macro (signoff-4ee4567).
+  estimate. The worst of them are +15.6 ps of hold at FF, into the write data
+  of bank 0's list macro 0, and +101.3 ps of setup at SS, into the write data
+  of bank 2's descriptor macro (signoff-e20fbcf).
 - Macro power is the Liberty power plus the specification's figure for each
   macro at full rate, and the activity comes from a simulation without cell
   delays, so glitch power is left out. Power, the feed currents and the drop
@@ -511,8 +512,8 @@ Some figures are estimates, or were not checked at all.
   currents were not judged against electromigration limits.
 - ASAP7 has no LVS deck and no antenna rules. LVS traced the metal and vias to
   the cells' pins without extracting devices, and no antenna check was made.
-  The DRC deck ran on 137 of the die's 684 windows, and 106,109 markers in 14
-  rules that stock blocks also break were not judged (signoff-4ee4567).
+  The DRC deck ran on 137 of the die's 684 windows, and 102,535 markers in 14
+  rules that stock blocks also break were not judged (signoff-e20fbcf).
 - The macros have no layout in the kit. DRC and LVS took them as their LEF
   pins, and the GDS holds empty cells for them.
 - One set of RC rules serves the slow and the fast corner.
@@ -524,13 +525,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/``.
-The views below are those of the signed-off layout of signoff-4ee4567 (final
-DEF b5296b30fd59), written by ``make handoff`` on the same build (run
-handoff-4ee4567), and the checksums in ``SHA256SUMS`` are those of that build.
-The figures of this section are those of handoff-4ee4567 unless another run
+The views below are those of the signed-off layout of signoff-e20fbcf (final
+DEF aec3d7f64803), written by ``make handoff`` on the same build (run
+handoff-e20fbcf), and the checksums in ``SHA256SUMS`` are those of that build.
+The figures of this section are those of handoff-e20fbcf unless another run
 is named. Every view is checked as it is written, and the target fails on any
 check. It also runs each check once on a bad input first (``make
-handoff-bad``). The whole target took 157 s at eight threads.
+handoff-bad``). The whole target took 129 s at eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -603,18 +604,19 @@ session for each mode and corner.
   the SDC. That matters for ``axi_clk``, whose edge may come 0 to 60 ps after
   ``core_clk``'s.
 
-Take the functional mode at SS of DEF b5296b30fd59 as an example.
-``core_clk`` reaches its reference register 265.38 ps (early) to 313.71 ps
-(late) after its pin, so the intake inputs get ``-max 613.7`` (300 + 313.71)
-and ``-min 265.4``. The descriptor outputs get ``-max 66.1`` (345 - 265.38 -
-13.57 ps of common path) and ``-min -300.1`` (0 - 313.71 + 13.57). The worst
-hold path of ``out_valid`` shares 17.96 ps, so it gets ``-min -295.8``.
-``axi_clk`` reaches its reference register 265.1 to 307.7 ps after its source
-latency, so the AXI4-Lite inputs get ``-max 997.7`` (690 + 307.7). A group's
-outputs share the figure that most of them have, and the others are listed on
-their own.
+Take the functional mode at SS of DEF aec3d7f64803 as an example.
+``core_clk`` reaches its reference register 270.09 ps (early) to 316.84 ps
+(late) after its pin, so the intake inputs get ``-max 616.8`` (300 + 316.84)
+and ``-min 270.1``. The descriptor outputs get ``-max 57.8`` (345 - 270.09 -
+17.16 ps of common path) and ``-min -299.7`` (0 - 316.84 + 17.16).
+``axi_clk`` reaches its reference register 252.8 to 292.8 ps after its source
+latency, so the AXI4-Lite inputs get ``-max 982.8`` (690 + 292.8). The
+AXI4-Lite outputs share 95.66 ps of clock path and get ``-min -197.2``
+(0 - 292.81 + 95.66), but the worst hold path of ``s_axi_wready`` shares
+99.72 ps, so it gets ``-min -193.1``. A group's outputs share the figure that
+most of them have, and the others are listed on their own.
 
-.. list-table:: Clock arrival at the reference register, early / late, less source latency (DEF b5296b30fd59)
+.. list-table:: Clock arrival at the reference register, early / late, less source latency (DEF aec3d7f64803)
    :header-rows: 1
 
    * - mode
@@ -624,19 +626,19 @@ their own.
      - FF
    * - func
      - ``core_clk``
-     - 265.4 / 313.7 ps
-     - 214.7 / 250.0 ps
-     - 175.0 / 205.2 ps
+     - 270.1 / 316.8 ps
+     - 202.0 / 237.8 ps
+     - 172.0 / 201.9 ps
    * - func
      - ``axi_clk``
-     - 265.1 / 307.7 ps
-     - 199.9 / 230.4 ps
-     - 164.8 / 188.9 ps
+     - 252.8 / 292.8 ps
+     - 191.2 / 220.4 ps
+     - 158.2 / 181.1 ps
    * - shift, capture
      - ``scan_clk``
-     - 332.9 / 386.0 ps
-     - 235.2 / 272.4 ps
-     - 198.7 / 231.4 ps
+     - 321.0 / 377.3 ps
+     - 234.4 / 273.9 ps
+     - 185.7 / 214.2 ps
 
 The SDC keeps the block's clocks, uncertainties, mode settings, drivers,
 loads and reset exceptions. It keeps the 5% derates too, because the views'
@@ -646,9 +648,9 @@ name cells inside the block. Each file's first line says that it is generated
 and by what. The copies are committed with the project, and ``make handoff``
 fails when a new layout no longer gives the same figures. ``make
 handoff-sdc`` then writes them again for committing. The copies in the project
-are those of DEF b5296b30fd59, and ``make handoff`` on that layout found
-them unchanged (handoff-4ee4567). The example and the table above come from
-those files.
+are those of DEF aec3d7f64803, written by ``make handoff-sdc`` on that
+layout, and ``make handoff`` then found them unchanged (handoff-e20fbcf). The
+example and the table above come from those files.
 
 Stack set-up script
 ~~~~~~~~~~~~~~~~~~~
@@ -704,14 +706,14 @@ paths. The hand-off SDC is not fitted to flat timing to close such a gap,
 because the check would then compare a figure with itself.
 
 All 27,960 checks of the three modes and corners pass. None reads more than
-1 ps from flat timing, so ``consistency.txt`` lists no paths. The most
-optimistic check is +0.1 ps, the hold of ``in_header[487]`` in func at SS, and
-the most pessimistic -0.9 ps, the setup of ``s_axi_rvalid`` in func at SS.
-Plain OpenSTA, given the same views, top and SDC, gives the same port slacks
+3 ps from flat timing, so ``consistency.txt`` lists no paths. The most
+optimistic check is +1.3 ps, the hold of ``in_header[529]`` in func at FF, and
+the most pessimistic -1.3 ps, the setup of the same port in shift and capture
+at FF. Plain OpenSTA, given the same views, top and SDC, gives the same port slacks
 within 0.001 ps in every mode and corner (28,002 port checks; it gives the
 constant ``scan_en`` and ``scan_mode`` a slack of 0, and those are left out).
 
-.. list-table:: Worst port slack of each group, view / flat, functional mode (handoff-4ee4567)
+.. list-table:: Worst port slack of each group, view / flat, functional mode (handoff-e20fbcf)
    :header-rows: 1
 
    * - ports
@@ -720,64 +722,65 @@ constant ``scan_en`` and ``scan_mode`` a slack of 0, and those are left out).
      - setup at FF
      - hold at FF
    * - intake in
-     - 58.8 / 58.9 ps
-     - 39.2 / 39.2 ps
-     - 200.1 / 200.1 ps
-     - 10.9 / 10.9 ps
+     - 38.7 / 38.6 ps
+     - 54.2 / 53.4 ps
+     - 169.4 / 169.4 ps
+     - 17.6 / 17.6 ps
    * - intake out
-     - 71.5 / 72.0 ps
-     - 131.8 / 132.0 ps
-     - 190.8 / 191.0 ps
-     - 64.1 / 64.4 ps
+     - 62.1 / 62.6 ps
+     - 110.8 / 111.0 ps
+     - 175.8 / 176.0 ps
+     - 68.6 / 68.9 ps
    * - descriptor in
-     - 51.6 / 51.6 ps
-     - 32.9 / 32.9 ps
-     - 158.4 / 158.3 ps
-     - 17.9 / 17.9 ps
+     - 37.4 / 37.4 ps
+     - 55.1 / 55.0 ps
+     - 154.6 / 154.5 ps
+     - 24.8 / 24.8 ps
    * - descriptor out
-     - 23.4 / 23.8 ps
-     - 100.5 / 100.4 ps
-     - 158.1 / 158.4 ps
-     - 38.0 / 38.2 ps
+     - 42.0 / 42.5 ps
+     - 77.5 / 77.6 ps
+     - 176.5 / 176.7 ps
+     - 32.5 / 32.7 ps
    * - AXI4-Lite in
-     - 114.6 / 114.8 ps
-     - 104.6 / 104.6 ps
-     - 368.7 / 368.7 ps
-     - 8.9 / 9.0 ps
+     - 82.3 / 82.4 ps
+     - 106.7 / 106.6 ps
+     - 359.1 / 359.1 ps
+     - 9.6 / 9.6 ps
    * - AXI4-Lite out
-     - 334.3 / 334.8 ps
-     - 160.5 / 160.4 ps
-     - 516.9 / 517.3 ps
-     - 71.7 / 71.8 ps
+     - 381.9 / 382.4 ps
+     - 164.4 / 164.4 ps
+     - 531.4 / 531.6 ps
+     - 73.3 / 73.3 ps
 
 The clock ports and the resets are not compared. The views fold the
 synchronizers' clock latency into the reset arcs, so the reset bound reads
-about 300 ps looser at the top than in the block, where it was met with 644.1
-ps to spare (signoff-4ee4567).
+about 300 ps looser at the top than in the block, where it was met with 599.2
+ps to spare (signoff-e20fbcf).
 
 The flat timing above is the flow's own. The sign-off run of the same layout
-(signoff-4ee4567), which extracts its own parasitics and picks its own
+(signoff-e20fbcf), which extracts its own parasitics and picks its own
 reference registers, reads the ports differently, and ``consistency.txt``
 lists both readings. In the functional mode at SS it gives the AXI4-Lite
-outputs 30 to 58 ps less setup slack and 53 to 79 ps less hold slack, the
-descriptor outputs 39 to 56 ps more setup slack, and the intake and descriptor
-inputs up to 12 ps less setup slack. At FF the AXI4-Lite outputs' hold margin
-is 71.8 ps flat (71.7 ps in the views) but 12.3 ps in sign-off, so a top that
+outputs 41 to 52 ps less setup slack and 59 to 67 ps less hold slack, the
+descriptor outputs 22 to 37 ps more setup slack, and the intake and AXI4-Lite
+inputs up to 14 ps and 9 ps less hold slack. At FF the AXI4-Lite outputs' hold
+margin is 73.3 ps flat and in the views but 13.7 ps in sign-off, so a top that
 clocks the interconnect early must keep to the smaller figure. In shift mode
-the scan inputs read up to 28 ps less hold slack in sign-off.
+the scan inputs read up to 51 ps less hold slack in sign-off.
 
 Estimates
 ~~~~~~~~~
 
-In signoff-4ee4567 no worst path into an SRAM pin starts at a port, and no
+In signoff-e20fbcf no worst path into an SRAM pin starts at a port, and no
 output's worst path starts at an SRAM pin, in either mode at any corner. The
 port arcs, the hand-off SDC and the consistency figures therefore do not rest
 on the SRAM macros' typical-only views. What does rest on them is the block's
 internal timing behind the views, that is the register-to-macro and
 macro-to-register paths at SS and FF, whose worst figures are given under
-Checks and estimates. The worst setup path of the block in sign-off (+38.4 ps
-at SS) runs between registers only, from bank 0 into the policy fetch. The
-views give ``core_clk`` a minimum period of 658.1 ps at SS, and the path that
-sets it was not traced, so it may run through a macro. The residual slices'
-input hold at FF is +19.0 ps, into slice 7, and their read data has +309.7 ps
-of setup at SS (signoff-4ee4567, ``make review-timing``).
+Checks and estimates. The worst setup path of the block in sign-off (+39.6 ps
+at SS) runs from ``in_valid`` into the enable of the intake's clock gate and
+passes no macro. The views give ``core_clk`` a minimum period of 659.4 ps at
+SS, and the path that sets it was not traced, so it may run through a macro.
+The residual slices' input hold at FF is +18.0 ps, into slice 4, and their
+read data has +278.2 ps of setup at SS (signoff-e20fbcf,
+``make review-timing``).

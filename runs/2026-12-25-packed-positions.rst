@@ -143,7 +143,7 @@ The bench (12 runs), gatesim (24 of 24), equivalence, structure, crossings, DRC
 judged) and LVS all passed. The mutant survivors are 29, 94 and 99, as before.
 
 On the same build ``make handoff-sdc`` renewed the committed hand-off SDC and
-``make handoff`` passed every check (run handoff-e20fbcf, 136 s): 28 files,
+``make handoff`` passed every check (run handoff-e20fbcf, 129 s): 28 files,
 consistency on 27,960 port checks with none beyond 3 ps, plain OpenSTA within
 0.5 ps on 28,002 checks, and the netlist reads ``ID`` 0x57460003.
 

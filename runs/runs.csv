@@ -79,5 +79,5 @@ signoff-a091a3f,2026-12-25,a091a3f,2,sign-off,39.6,0,2.6,0,0,61052,86269,64097,m
 rep-76230ca-eco,2026-12-25,76230ca,2,eco,30.1,0,8.5,0,0,61052,86273,64097,capture mode joins the ECO and each scan mode reads its SDC per corner with FF first: scan mode hold at FF 0.7 ps before the pass and 8.5 after (8 nets touched)
 work-76230ca,2026-12-25,76230ca,2,sign-off (partial),39.6,0,8.1,,,61052,86273,64097,signoff --only slack and electrical: both pass; capture on sign-off's parasitics setup +599.1 and +646.7 ps and hold +22.5 and +6.4 ps at SS and FF (own check run by hand)
 signoff-e20fbcf,2026-12-25,e20fbcf,2,sign-off,39.6,0,8.1,0,0,61052,86273,64097,make signoff with --record from a clean checkout: SIGNOFF PASS (28 checks; lock passed); every own check passed; 3234 s with the flow; capture on sign-off's parasitics hold +6.4 ps at FF
-handoff-e20fbcf,2026-12-25,e20fbcf,2,hand-off views,,,,,,61052,86273,64097,make handoff-sdc then make handoff on the build of signoff-e20fbcf: 28 files in 136 s; consistency passed (27960 checks; none beyond 3 ps); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460003
+handoff-e20fbcf,2026-12-25,e20fbcf,2,hand-off views,,,,,,61052,86273,64097,make handoff-sdc then make handoff on the build of signoff-e20fbcf: 28 files in 129 s; consistency passed (27960 checks; none beyond 3 ps); plain OpenSTA within 0.5 ps; netlist reads ID 0x57460003
 idle-e20fbcf,2026-12-25,e20fbcf,2,sign-off power and ir,,,,,,61052,86273,64097,make drop-map-idle on the build of signoff-e20fbcf: 65.2 mW at the bench's idle window with full-rate macro figures; drop 1.26% and 1.23%; 93.1 mA a net
